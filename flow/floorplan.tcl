@@ -20,7 +20,13 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is a 5:4 rectangle at 53% utilization, counting cells and macros over the core less the keep-out.
+# The outline is frozen with the RTL. It was derived from the synthesized netlist at the freeze: 9,232.1 um2 of
+# cells and 5,617.9 um2 of macros at 53%, plus the keep-out, need 28,243.9 um2, which a 5:4 core on the site and
+# row grid makes 187.920 x 150.390 um. A netlist that moves a little keeps this footprint, and the utilization
+# that results is reported and checked.
+set keep_out 15.0
+set core_width 187.920
+set core_height 150.390
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,14 +38,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.53
-set keep_out 15.0
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keep_out * $keep_out}]
 
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area / 0.8) / $site_width)}]
-set core_height [expr {$row_height * round(0.8 * $core_width / $row_height)}]
 initialize_floorplan -site $site -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height"
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -48,7 +47,6 @@ set achieved [expr {($cell_area + $macro_area) / ($core_width * $core_height - $
 set outline [open $build_dir/floorplan.rpt w]
 puts $outline "cell_area_um2 [format %.1f $cell_area]"
 puts $outline "macro_area_um2 [format %.1f $macro_area]"
-puts $outline "core_area_needed_um2 [format %.1f $core_area]"
 puts $outline "core_width_um [format %.3f $core_width]"
 puts $outline "core_height_um [format %.3f $core_height]"
 puts $outline "utilization_pct [format %.2f [expr {100 * $achieved}]]"
@@ -63,6 +61,7 @@ foreach layer {M1 M2 M3 M4 M5} {
 }
 
 # Rows that reach into the keep-out start again at its east edge, so that no rail is drawn there.
+set site_width 0.054
 set keep_out_edge [expr {round(ceil($keep_out / $site_width) * $site_width * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]

@@ -4,6 +4,21 @@ load_stage scan
 read_constraints $sdc_file
 check_constraints
 
+# DENSITY AT THE START
+# Scan flops are larger than the plain flops that synthesis gave, so the density that placement starts from,
+# cells, taps and macros over the core less the keep-out, lies above the floorplan's.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - 15.0 * 15.0}]
+puts [format "placement start: %d cells, %.1f um2, utilization %.2f%%" \
+    [llength [$block getInsts]] $start_area [expr {100.0 * $start_area / $free_area}]]
+
 # GLOBAL PLACEMENT
 # Timing-driven at the real clocks, before the tree: the ports count against ideal clock arrival.
 set place_density 0.62
@@ -29,7 +44,6 @@ set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports || $net eq "NULL"} continue

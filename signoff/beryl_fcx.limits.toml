@@ -102,3 +102,9 @@ min = 760
 [[goal]]
 figure = "bench_tx_words_per_kcycle"
 min = 760
+
+# Outline at RTL freeze: a 5:4 core at 53% of the synthesized cells and macros,
+# over the core less the 15 x 15 um keep-out (187.920 x 150.390 um)
+[[goal]]
+figure = "die_area_um2"
+max = 28261.3
