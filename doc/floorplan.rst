@@ -9,10 +9,9 @@ is on the east edge, and the core clocks come in at the north edge between
 the chain-state pairs. A 15 x 15 um corner in the south-west is kept free for
 the chip's process monitor.
 
-Every size below is computed by the floorplan step from the synthesized
-netlist, so the outline follows the design each time it is built. The figures
-are those of the run recorded as ``rtl_fixes`` in runs/, on the RTL of
-commit 115fbdd with EXCH_DEPTH 32 and clock gating on.
+The outline was derived from the synthesized netlist of the frozen RTL and
+is now a fixed figure of the floorplan step. The other figures are those of
+the run named with each.
 
 Outline
 -------
@@ -36,8 +35,17 @@ Utilization at the floorplan               52.97%
 =========================================  ====================
 
 These are the figures of the frozen RTL (commit 7a3f6d5, run
-``final_signoff``). The outline is computed from the synthesized netlist at
-every build, so it follows the RTL.
+``final_signoff``). From the freeze on, the floorplan step no longer derives
+the outline: it draws 187.920 x 150.390 um as fixed figures, so a tool update
+or a small change of the netlist leaves the footprint that chip integration
+plans with where it is. The step still reports the utilization that results,
+and the floorplan check still holds it to 53% within 2 points.
+
+The density that placement starts from is higher. The scan stage swaps every
+flop for a larger scan flop and the power stage adds the taps, so at the start
+of global placement 50,322 cells and the macros cover 16,570.6 um2, which is
+59.10% of the core less the keep-out, beside the 52.97% of the synthesized
+netlist (``make place``, commit f4d454a).
 
 Die and core are the same rectangle, and the pins stand on its edge. We round
 the width to the site and the height to the row, so the aspect ratio is
@@ -160,7 +168,7 @@ ICGx2_ASAP7_75t_SL                  u_gate_scan         scan_clk leg
 OR3x4_ASAP7_75t_SL                  clock_or            core tree root
 AO22x2 and INVx2, SLVT              clock_mux (3)       fc, line and reg
                                                         roots to scan_clk
-ICGx2_ASAP7_75t_SL, 1,360           inferred            unit clock gates
+ICGx2 to ICGx8DC, 1,365             inferred            unit clock gates
 ==================================  ==================  ==================
 
 The ck_a and ck_b gates are enabled by the cross-coupled select
@@ -193,9 +201,67 @@ that the builder does not trade skew for slack:
   the routed layout.
 
 The clock report holds each domain, in every mode at every corner, to 350 ps
-of insertion from the clock port and 80 ps of skew. The core's worst is
-327.8 ps in shift at the slow corner, with 48.8 ps of skew (run
-``first_signoff``).
+of insertion from the clock port and 80 ps of skew. On the final layout the
+core's worst is 342.4 ps in gfc32 at the slow corner, with 34.9 ps of skew
+(run ``final_signoff``).
+
+Insertion margin
+~~~~~~~~~~~~~~~~
+
+The core tree reaches its latest sink, a flop of the chain engine's write
+buffer under the chain-state SRAMs, in 342.4 ps at the slow corner, 7.6 ps
+inside the specification's 350 ps. ``make clock-path`` traces that path on
+the final layout in gfc32 (run ``insertion_margin``):
+
+========================  =================  =======  =======  ==============
+Stage                     Cell               Delay    Arrival  Place (um)
+========================  =================  =======  =======  ==============
+ck_a pin, port buffer     BUFx12, SLVT       32.8     32.8     (68.0, 150.3)
+clock cut (leg hold)      AO22x2, SLVT       24.7     57.6     (70.2, 149.2)
+leg gate                  ICGx2, SLVT        15.2     72.7     (69.4, 148.1)
+OR of the three legs      OR3x4, SLVT        29.6     102.3    (68.8, 147.8)
+root buffer               BUFx12, SLVT       47.5     149.8    (93.4, 66.3)
+second level              BUFx12, SLVT       40.7     190.5    (70.7, 100.0)
+third level               BUFx12, SLVT       38.6     229.1    (78.8, 95.4)
+leaf buffer               BUFx12, SLVT       59.3     288.4    (68.9, 109.8)
+unit clock gate           ICGx6p67DC, LVT    50.9     339.3    (68.6, 119.2)
+flop clock pin            SDFH               3.0      342.4    (68.0, 134.3)
+========================  =================  =======  =======  ==============
+
+Each delay counts the wire into the cell and the cell itself, at the late
+derate. The ck_a pin stands at (90.6, 150.3) um, and the first delay
+includes the driver that the constraints assume at the pin. The 14,458 core
+sinks have their centre at (88.5, 65.4) um, and the root buffer stands 5 um
+from it, as the plan asks. The mux and the OR stand at
+the north edge beside the clock pins, 82 um north of the root, so the edge
+runs 82 um south to the root and then 70 um north again to this sink. The
+root buffer's stage, with its 85 um wire from the OR, costs 47.5 ps, the
+largest ahead of the leaves.
+
+Margin could come from three places:
+
+- the long net from the OR to the root, which a repeater halfway, or the
+  mux placed nearer the centre with the clock pins' nets made longer
+  instead, would shorten. The distance is the same either way, so the gain
+  is only the quadratic part of the wire delay, a few picoseconds,
+- the unit clock gates. The tree builder sized 633 of the 1,365 gates into
+  LVT or RVT cells, against the plan's SLVT clock path. An SLVT gate of the
+  same size is a few picoseconds faster,
+- the leaf buffer and gate, 110 ps together, whose load the builder chose
+  under its 40 ps skew bound.
+
+We tried the second, since it is also a departure from the plan. Each gate
+was put back on the SLVT cell of its size right after the tree was built,
+and the result judged at the tree stage before routing. The latest core
+arrival at the slow corner moved from 393.0 to 392.9 ps and the skew grew
+from 60.4 to 63.3 ps in gfc32 (run ``insertion_margin``). The latest
+arrival did not move, and the faster gates only brought the earliest sinks
+3 ps earlier. The change gave no margin, so it was not kept, and
+the gates stay as the builder sized them. The SLVT share that the check
+judges counts them as they are. The other two would move the root and the
+tree's top levels, which would need the whole tree and its hold repair to be
+built and signed off again for a few picoseconds, and the 7.6 ps of margin
+holds in every mode at every corner, so we made no change there either.
 
 Scan chains
 -----------

@@ -41,12 +41,13 @@ Records
   port buffer, clock slew, drop and M6 width misses.
 - ``final_signoff.rst``: the whole sign-off run on the closed layout, with
   the project's own layout checks.
+- ``insertion_margin.rst``: the stages of the core tree's latest path, and a
+  trial with every unit clock gate SLVT.
 
 Outline
 -------
 
-The outline is computed by the floorplan step from the synthesized netlist,
-so it follows the design each time it is built. Its derivation, with the
-figures of the ``rtl_fixes`` run, is in Beryl-FCX floorplan and
-clocking, section Outline. The first runs, without clock gates, had a core of
-200.178 x 160.110 um.
+The outline was computed by the floorplan step from the synthesized netlist
+until the RTL was frozen, and is a fixed figure of that step since. Its
+derivation is in Beryl-FCX floorplan and clocking, section Outline. The first
+runs, without clock gates, had a core of 200.178 x 160.110 um.
