@@ -570,7 +570,7 @@ Where two requests meet on one address or resource, the outcome is:
 Integration notes
 -----------------
 
-- The block is one flat hard macro with pins on M4 to M7 and supply straps
+- The block is one flat hard macro with pins on M4 and M5 and supply straps
   on M8 and M9. Client pins are on the west edge, line pins on the east,
   register, core clock and scan clock pins on the north and scan data pins
   on the south. A 15 x 15 um area at the south-west corner holds no cell and

@@ -214,10 +214,10 @@ module core_clocking (
   );
 
   // PORT DOMAIN RESETS
-  // The core clock stands still during a core reset, so the core side of a
-  // crossing is cleared only once it runs again. Each port side therefore
-  // leaves reset after a core-clock twin of its core side's synchronizer has,
-  // and never sees stale pointers.
+  // A core reset clears the core side of each crossing on the core clock.
+  // Each port side therefore leaves reset only after a core-clock twin of its
+  // core side's synchronizer has, whichever reset ends first, and never sees
+  // stale pointers.
   reset_sync u_release_fc (
     .clock       (core_clk),
     .reset_in_n  (core_rst_n && fc_rst_n),
