@@ -1,0 +1,272 @@
+Beryl-FCX integration notes
+===========================
+
+Beryl-FCX is delivered as one flat ASAP7 hard block, ``beryl_fcx``, of
+187.920 x 150.390 um with eight fakeram_256x64 macros inside. It has six
+clock ports and is signed off in three modes: gfc32 (core on ck_a), gfc16
+(core on ck_b) and shift (every root on scan_clk). Integration receives an
+abstract, a netlist, a Liberty view for each mode and corner, the constraints
+of each mode, the GDS and the parasitics of each corner. The release layout
+is that of the run ``final_signoff``, and every figure below is from that run
+unless another is named.
+
+Clocks
+------
+
+Every clock is asynchronous to every other.
+
+==========  =====  =====  ===============================  =====================
+Port        Edge   Layer  Frequency                        Feeds
+==========  =====  =====  ===============================  =====================
+ck_a        north  M5     1.0625 GHz (941 ps), PLL 1       core, in gfc32
+ck_b        north  M5     531.25 MHz (1,882 ps), PLL 2     core, in gfc16
+fc_clk      west   M4     425 MHz in gfc32, 212.5 MHz      fc domain
+                          in gfc16
+line_clk    east   M4     500 MHz                          line domain
+reg_clk     north  M5     100 MHz                          reg domain
+scan_clk    north  M5     100 MHz                          every root, in shift
+==========  =====  =====  ===============================  =====================
+
+ck_sel chooses ck_a or ck_b for the core through a glitch-free mux. In shift
+(scan_mode 1) scan_clk drives every root. It reaches the core through its own
+leg of the mux, and fc, line and reg through a mux at each root.
+
+Insertion is the late rising arrival from the clock port to the latest flop
+or SRAM clock pin of the domain. Skew is the latest arrival less the
+earliest. The figures come from ``make clock-report`` on the final layout of
+``final_signoff``. Each cell gives insertion and skew in ps. In shift both
+are counted from scan_clk.
+
+======  =======  ==============  ==============  ==============
+Domain  Corner   gfc32           gfc16           shift
+======  =======  ==============  ==============  ==============
+core    slow     342.4, 34.9     342.3, 34.9     324.8, 34.9
+core    typical  258.4, 26.7     258.3, 26.7     245.1, 26.7
+core    fast     214.7, 24.6     214.7, 24.6     203.9, 24.6
+fc      slow     184.8, 9.3      184.8, 9.3      318.0, 9.3
+fc      typical  140.3, 8.6      140.3, 8.6      240.9, 8.6
+fc      fast     116.5, 8.7      116.5, 8.7      199.2, 8.7
+line    slow     213.2, 10.6     213.2, 10.6     321.0, 10.6
+line    typical  159.7, 7.7      159.7, 7.7      240.6, 7.7
+line    fast     131.2, 6.8      131.2, 6.8      197.4, 6.8
+reg     slow     135.6, 1.7      135.6, 1.7      311.7, 1.6
+reg     typical  102.1, 2.0      102.1, 2.0      236.4, 2.0
+reg     fast     83.7, 2.3       83.7, 2.3       194.9, 2.3
+======  =======  ==============  ==============  ==============
+
+The domains hold 14,458 (core), 2,902 (fc), 4,489 (line) and 81 (reg) clock
+pins, and no pin is untimed. The limits are 350 ps of insertion and 80 ps of
+skew. In gfc32 the core figure is from ck_a and in gfc16 from ck_b.
+
+Ports and budgets
+-----------------
+
+Budgets count from the mean clock arrival at the block's port registers,
+which includes the block's own insertion delay. The block's constraints
+compute the reference pin for each clock from the layout, and the hand-off
+constraints of each mode name those pins as resolved on the final layout.
+The block was timed with a BUFx4_ASAP7_75t_R driving every input and 5 fF on
+every output. Every minimum (hold) delay is 0. The table gives the maximum
+external delay in ps, which is the same for inputs and outputs.
+
+=========  ====================  =====  =====  ========  =======  ========  =====
+Interface  Ports                 Edge   Layer  Clock     gfc32    gfc16     shift
+=========  ====================  =====  =====  ========  =======  ========  =====
+Client     ``cl0_*``, ``cl1_*``  west   M4     fc_clk    1,058.4  2,117.25  4,000
+Line       ``ln_*``              east   M4     line_clk  800      800       4,000
+Register   ``rg_*``              north  M5     reg_clk   5,000    5,000     4,000
+Scan data  scan_in, scan_out     south  M5     scan_clk  0        0         4,000
+=========  ====================  =====  =====  ========  =======  ========  =====
+
+The client budget is 45% of the fc_clk period. In shift every timed port is
+counted from scan_clk with 40% of its period outside the block. Notes on the
+other ports:
+
+- rg_addr[1:0] are never read, because the register port addresses 32-bit
+  words, and they carry no delay.
+- In gfc32 and gfc16 scan_in is parked and scan_out is ignored. Their paths
+  to and from the chains are bounded to 941 ps without a hold check.
+- ck_sel and the four resets are synchronized inside the block. Only their
+  wire delay in the block is bounded (941 ps), with no hold check.
+- scan_mode and scan_en are constants in every mode.
+
+Pins are spread evenly along one stretch of an edge, in a fixed order:
+
+- West, from south to north, cl1 above the keep-out, then fc_clk and
+  fc_rst_n at mid-height, then cl0. The receive and transmit bits of a client
+  port alternate (rx_data[0], tx_data[0], rx_data[1] and so on, data before
+  ctrl).
+- East, from south to north, ln_tx_* facing the pending SRAMs, line_clk and
+  line_rst_n at mid-height, then ln_rx_*.
+- North, from west to east, reg_clk, reg_rst_n, core_rst_n and rg_* between
+  the keep-out and the chain-state SRAMs, then ck_a, ck_sel, ck_b and
+  scan_clk in the 4 um gap between the chain-state pairs.
+- South, from west to east, scan_mode, scan_en, scan_in[0] to [15] and
+  scan_out[0] to [15], between the keep-out and the pending SRAMs.
+
+Pin spans are given in Beryl-FCX floorplan and clocking, section Pins.
+Signals are pins on M4 (west and east) or M5 (north and south). Supply pins
+are on M9 only.
+
+Supply
+------
+
+The block's grid connects to the chip through its M9 straps, which are its
+supply pins. The block has no ring and no pad connection of its own.
+
+============  ====  ==========  ===============  ===========  =====================
+Layer         Dir   Width (um)  Pitch, net (um)  Offset (um)  Use
+============  ====  ==========  ===============  ===========  =====================
+M1, M2        rows  0.018       0.27 (row)                    rails on every row
+M7            V     0.544       10.0             16.528       rails up to M8
+M8            H     1.6         10.0             4.0          straps, both nets
+M9            V     1.6         20.0             16.0         straps, block pins
+M5 per SRAM   V     0.12        1.92             1.0          SRAM M4 bars up to M8
+============  ====  ==========  ===============  ===========  =====================
+
+Each net has nine M9 straps running the full height of the block, VSS
+centred at x = 16 + 20k um and VDD at x = 26 + 20k um (k = 0 to 8). The chip
+drops its own M9 or bump connection onto these straps. The chip should reach
+every strap of both nets, at points spread along its length, because the
+drop analysis assumed all of them ideal.
+
+The block was held to 2% static drop per rail at 0.7 V, with 3 mW counted for
+each SRAM. The sign-off configuration names no supply source, so the
+analysis fed each net over its own nine M9 pin shapes as ideal supplies. In
+the gfc32 workload at the typical corner (63.6 mW, of which 48.0 mW in the
+SRAMs) it gave:
+
+======  ==========  =======
+Rail    Drop        Percent
+======  ==========  =======
+VDD     10.2 mV     1.46%
+VSS     7.58 mV     1.08%
+======  ==========  =======
+
+These drops are estimates, because the SRAM power comes from its
+typical-only view with 3 mW added. Static drops add, so in a hierarchy the
+2% is shared with the chip's own drop down to the M9 straps. The chip's
+budget for that drop is its total allowance less the block's figure.
+
+Resets and clock select
+-----------------------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain, and each may be asserted alone with the effects given in
+Beryl-FCX interface specification, section Resets. The logic uses
+synchronous resets, so the core clock named by ck_sel and each port clock
+must run while its reset is asserted and while it is released.
+
+core_rst_n also holds the crossings of the fc, line and reg domains. A port
+domain leaves reset two edges of its own clock after the core side of its
+crossings, so the chip need not order the release of core_rst_n against the
+port resets. The later release governs. At power-on all four resets are
+asserted together (which also clears the epoch), with ck_sel naming a running
+PLL.
+
+After a core reset the block sweeps the 1,024 device words in 256 core
+cycles. Until the sweep ends it takes no traffic. ln_tx_valid and
+ln_rx_ready stay low, the client ports send IDLE, and register accesses wait
+and complete after it. Each client port then runs a link reset, and frames
+received before the link is up are dropped and counted. A line or fc_clk
+reset also sweeps for 256 core cycles, shown in STATUS bit 0. At most 15
+core, line or fc_clk resets may be issued within the longest status round
+trip.
+
+TX_CREDIT is loaded at link up and must be written only while the port's
+link is down (Beryl-FCX interface specification, section Register map).
+
+Rules for ck_sel and the PLLs:
+
+- ck_sel may change only while both PLLs run. A switch completes in about
+  three cycles of each clock and makes no clock phase shorter than 470 ps
+  (clock-switch test).
+- A PLL must be running before it is selected.
+- A PLL may be stopped only after the switch away from it has completed.
+- A stopped PLL must hold its output low.
+- A mux left on a stopped clock is recovered by setting ck_sel to the running
+  clock and asserting core_rst_n. The reset clears the side that ck_sel does
+  not name and holds that side's clock low ahead of its gate, so the mux
+  restarts on the named clock even where the stopped PLL was left high.
+
+Scan
+----
+
+scan_mode puts scan_clk on every root and holds the ck_a and ck_b legs off.
+scan_en is the shift enable of every scan flop and the test enable of every
+clock gate, including the scan leg of the core mux. In functional operation
+both must be held low. scan_en high with scan_mode low would run scan_clk
+into the core root beside ck_a or ck_b. Shift runs at 100 MHz on scan_clk.
+Only shift is signed off, and capture (scan_mode 1, scan_en 0) has no
+constraint set of its own.
+
+There are 16 chains, chain n from scan_in[n] to scan_out[n] on the south
+edge. Each chain keeps to the flops of one root, so the chains hold no
+lockup latch. The SDFH flop has only QN, so every link inverts, and a chain
+with an odd number of flops gives its bits out inverted. The chain map from
+``make scan-map`` gives the inversion of every flop.
+
+=====  ====  =====  ==========  =====  ====  =====  ==========
+Chain  Root  Flops  scan_out    Chain  Root  Flops  scan_out
+=====  ====  =====  ==========  =====  ====  =====  ==========
+0      fc    1,450  as in       8      core  1,442  as in
+1      core  1,442  as in       9      core  1,443  inverted
+2      fc    1,450  as in       10     core  1,443  inverted
+3      reg   79     inverted    11     core  1,443  inverted
+4      core  1,443  inverted    12     line  1,495  inverted
+5      core  1,443  inverted    13     line  1,496  as in
+6      core  1,443  inverted    14     core  1,443  inverted
+7      core  1,443  inverted    15     line  1,496  as in
+=====  ====  =====  ==========  =====  ====  =====  ==========
+
+The chains hold 21,894 flops. The longest has 1,496, so a full load takes
+1,496 shifts (about 15 us at 100 MHz). The shift simulation of the final netlist
+passed every chain:
+
+::
+
+   SCAN SHIFT PASS: 16 chains, 21894 flops, 1512 bits a chain over 3008 shifts
+
+Keep-out and estimates
+----------------------
+
+The square from (0, 0) to (15, 15) um at the south-west corner is kept for
+the chip's process monitor. It holds no cell and no shape on M1 to M5, and
+no row or rail reaches into it. M6 to M9 are not blocked there. The block's
+M8 straps cross the square, and its signal routing may use M6 and M7 above
+it. The monitor and its wiring inside the square must keep to M1 to M5.
+
+The SRAM has a typical view only. These figures rest on it and are
+estimates:
+
+- the timing of every path through the SRAMs, which carry a 10% cell derate
+  (0.90 early, 1.10 late) at every corner, twice that of the other cells,
+- hold at the SRAM input pins,
+- the SRAM power, and with it the power and drop figures above.
+
+Views
+-----
+
+``make handoff`` writes every view into build/handoff/, and ``make views``
+copies the committed ones into views/. ``make signoff`` rebuilds everything
+from the RTL and runs the whole sign-off, which proves the committed views
+equal to a fresh build. MODE is gfc32, gfc16 or shift, and CORNER is slow,
+typical or fast.
+
+======================  ===================================  ===================
+View                    File                                 Target
+======================  ===================================  ===================
+Abstract                views/beryl_fcx.lef                  handoff, views
+Timing, mode, corner    views/beryl_fcx_MODE_CORNER.lib      handoff, views
+Constraints, per mode   views/beryl_fcx_MODE.sdc             handoff, views
+Netlist                 views/beryl_fcx.v                    handoff, views
+Layout                  build/handoff/beryl_fcx.gds          handoff
+Parasitics, per corner  build/handoff/beryl_fcx_CORNER.spef  handoff
+======================  ===================================  ===================
+
+The Liberty views are written without input drivers. The chip gives its own,
+and a driver inside every arc would hide hold at the top. Each mode's
+constraints are self-contained, with the reference pins resolved on the
+final layout and a reason given for every exception. The netlist leaves out
+the tap, decap and filler cells. The tools that write each view are listed
+in tools/.
