@@ -34,3 +34,9 @@ clock-switch-poppy: clock-switch-sim
 # Runs a gate-level netlist in four states from X, with paths and timing checks off, as
 # $(call SIMULATE_NETLIST,TOP,FILES,PLUSARGS). One thread simulates, which was as fast as four here.
 SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 4 --top $(1) $(2) $(3)
+
+# Runs a gate-level netlist as SIMULATE_NETLIST does, with the cell and wire delays of an SDF file (the later
+# value of each triple) on one instance and timing checks off, as
+# $(call SIMULATE_NETLIST_SDF,TOP,FILES,PLUSARGS,INSTANCE,SDF).
+SIMULATE_NETLIST_SDF = poppy sim -notimingchecks -sdf max:$(4)=$(5) --timescale 1ns/1ps --threads 1 \
+	--build-threads 3 --top $(1) $(2) $(3)
