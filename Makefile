@@ -2,7 +2,6 @@ BUILD ?= build/flow
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SIGNOFF_OUT ?= build/signoff_early
 SIGNOFF_FULL ?= build/signoff
-HANDOFF ?= build/handoff
 CORNERS = slow typical fast
 MAIN_SDC = constraints/gfc32.sdc
 MODES = gfc32 gfc16 shift
@@ -14,6 +13,7 @@ SYNTH_SETTINGS = CLOCK_GATING=$(CLOCK_GATING) PARAMETERS=$(if $(EXCH_DEPTH),EXCH
 
 include tools/tools.mk
 include model/model.mk
+include flow/handoff.mk
 
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_BASE = flow/platform.tcl flow/setup.tcl flow/checks.tcl
@@ -24,7 +24,7 @@ LAYOUT_ENV = BUILD=$(BUILD) SDC=$(MAIN_SDC)
 .PHONY: synth floorplan power scan place timing picture early check-floorplan check-floorplan-selftest \
 	check-flow-selftest equivalence equivalence-selftest ci-flow clean FORCE \
 	cts route eco final gds handoff signoff layout-checks layout-checks-selftest routed-timing \
-	clock-report clock-report-selftest scan-map scan-map-selftest ir-check ir-check-selftest
+	clock-report clock-report-selftest clock-path drc-coverage drc-coverage-selftest scan-map scan-map-selftest ir-check ir-check-selftest
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -169,19 +169,6 @@ $(BUILD)/final_timing_%.csv: $(BUILD)/final.odb flow/report_timing.tcl $(CONSTRA
 	$(call layout,flow/report_timing.tcl,SDC=constraints/$*.sdc MODE=$* STAGE=final,$(BUILD)/final_timing_$*.log)
 	@cat $@
 
-# HAND-OFF VIEWS
-# GDS, abstract, netlist, and a timing view and SPEF for each corner, each corner in a session of its own, and
-# the SDC of each mode.
-handoff: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF)
-	@for corner in $(CORNERS); do \
-		$(LAYOUT_ENV) CORNER=$$corner HANDOFF=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_$$corner.log 2>&1 \
-			|| { tail -20 $(BUILD)/handoff_$$corner.log; exit 1; }; done
-	cp $(BUILD)/final.gds $(HANDOFF)/beryl_fcx.gds
-	for mode in $(MODES); do cp constraints/$$mode.sdc $(HANDOFF)/beryl_fcx_$$mode.sdc; done
-	cp constraints/beryl_fcx.sdc constraints/interfaces.sdc constraints/crossings.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
-
 # CLOCK TREES
 # Insertion from each clock port to the flop and SRAM clock pins of each domain, and the skew within it, in
 # every mode at every corner, one corner a session. A session that ends without its verdict fails.
@@ -198,6 +185,11 @@ clock-report: $(BUILD)/final.odb
 	echo "stage,mode,corner,domain,pins,untimed,insertion_ps,earliest_ps,skew_ps" > $(BUILD)/clock_final.csv; \
 	cat $(BUILD)/clock_final_*_*.csv >> $(BUILD)/clock_final.csv; \
 	if [ $$status = 0 ]; then echo "clock trees within $(MAX_INSERTION) ps and $(MAX_SKEW) ps"; else exit 1; fi
+
+# The stages of the path to the latest core sink at the slow corner, with their delays and places.
+clock-path: $(BUILD)/final.odb
+	$(call layout,flow/clock_path.tcl,SDC=constraints/gfc32.sdc MODE=gfc32 CORNER=slow,$(BUILD)/clock_path.log)
+	@grep -e "^core sinks" -e "^clock path" $(BUILD)/clock_path.log
 
 # The report must fail a skew limit that no tree meets.
 clock-report-selftest: $(BUILD)/final.odb
@@ -229,15 +221,49 @@ ir-check-selftest:
 	@if python3 flow/check_ir.py tests/cases/ir_over_target.json; then echo "the drop check passed 2.4%"; exit 1; fi
 	@echo "the drop check fails a rail over its target, as it must"
 
+# UNIT PICTURE AND CELL KINDS
+# The placed design coloured by unit for the floorplan note, and the final layout's cells by kind.
+KIT_LEFS = $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: unit-picture cell-kinds drc-coverage drc-coverage-selftest clock-path
+unit-picture: doc/placed_units.png
+cell-kinds: $(BUILD)/cell_kinds.rst
+
+doc/placed_units.png: $(BUILD)/final.odb flow/unit_picture.py
+	python3 flow/unit_picture.py $(BUILD)/final.def $(BUILD)/final.v $@ $(KIT_LEFS) > $(BUILD)/unit_picture.log
+	@cat $(BUILD)/unit_picture.log
+
+$(BUILD)/cell_kinds.rst: $(BUILD)/final.odb flow/cell_kinds.py
+	python3 flow/cell_kinds.py $(BUILD) $(KIT_LEFS) > $@
+	@cat $@
+
+# DRC COVERAGE
+# The windows that the sign-off's DRC runs checked, each run and all together. Runs of further seeds are made
+# with signoff run --only drc --seed N --out build/signoff_drc_seedN.
+DRC_RUNS ?= $(SIGNOFF_FULL) $(patsubst %/report.json,%,$(sort $(wildcard build/signoff_drc_seed*/report.json)))
+
+drc-coverage:
+	python3 flow/drc_coverage.py $(BUILD)/final.def $(DRC_RUNS)
+
+# A run that found markers must fail the coverage report.
+drc-coverage-selftest:
+	python3 tests/cases/drc_marker.py $(SIGNOFF_FULL) $(BUILD)/drc_marker
+	@if python3 flow/drc_coverage.py $(BUILD)/final.def $(BUILD)/drc_marker > $(BUILD)/drc_marker.log 2>&1; \
+		then echo "the coverage report passed a run with markers"; exit 1; fi
+	@grep "DRC COVERAGE FAIL: a run found markers" $(BUILD)/drc_marker.log \
+		|| { cat $(BUILD)/drc_marker.log; echo "the coverage report failed for another reason"; exit 1; }
+	@echo "the coverage report fails a run with markers, as it must"
+
 # LAYOUT CHECKS
 # The project's own checks on the final layout, and each seen to fail on a bad input.
 layout-checks: $(BUILD)/final.odb
 	CHECK=placed LAYOUT=$(BUILD)/final.odb $(LAYOUT) flow/check_floorplan.tcl
 	$(MAKE) clock-report scan-map ir-check
-	$(MAKE) scan-shift reset-xcheck NETLIST=$(BUILD)/final.v CHAIN_MAP=$(BUILD)/scan_chains.csv
+	$(MAKE) scan-shift reset-xcheck clock-switch-netlist NETLIST=$(BUILD)/final.v CHAIN_MAP=$(BUILD)/scan_chains.csv
 
 layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest clock-report-selftest scan-map-selftest ir-check-selftest
-	$(MAKE) scan-shift-selftest reset-xcheck-selftest NETLIST=$(BUILD)/final.v CHAIN_MAP=$(BUILD)/scan_chains.csv
+	$(MAKE) scan-shift-selftest reset-xcheck-selftest clock-switch-netlist-selftest NETLIST=$(BUILD)/final.v \
+		CHAIN_MAP=$(BUILD)/scan_chains.csv
 	$(call layout,tests/cases/bad_routing.tcl,,$(BUILD)/bad_routing.log)
 	@if CHECK=placed LAYOUT=$(BUILD)/bad_routing.odb $(LAYOUT) flow/check_floorplan.tcl > $(BUILD)/bad_routing_check.log 2>&1; \
 		then echo "the layout check passed a stray wire"; exit 1; fi
@@ -253,7 +279,7 @@ layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest clock-report
 RECORD ?=
 signoff: handoff
 	@mkdir -p $(BUILD)
-	signoff run signoff/beryl_fcx.toml -j 8 -D flow=$(BUILD) $(if $(RECORD),--record) --out $(SIGNOFF_FULL) \
+	signoff run signoff/beryl_fcx.toml -j 8 -D flow=$(BUILD) -D handoff=$(HANDOFF) $(if $(RECORD),--record) --out $(SIGNOFF_FULL) \
 		> $(BUILD)/signoff.log 2>&1; \
 		verdict=$$?; cat $(BUILD)/signoff.log; \
 		$(MAKE) layout-checks layout-checks-selftest; checks=$$?; \
@@ -281,7 +307,7 @@ equivalence-selftest: $(BUILD)/equivalence.pass
 	$(call layout,tests/cases/wrong_gate.tcl,,$(BUILD)/wrong_gate.log)
 	@if $(SYNTH_SETTINGS) $(EQUIVALENCE) $(BUILD) equivalence_selftest $(BUILD)/wrong_gate.v $(RTL) \
 		> $(BUILD)/equivalence_selftest.log 2>&1; then echo "the proof passed a wrong gate"; exit 1; fi
-	@grep "EQUIVALENCE FAIL: eqcheck exit 1 " $(BUILD)/equivalence_selftest.log \
+	@grep -E "EQUIVALENCE FAIL: [a-z]+ exit 1 " $(BUILD)/equivalence_selftest.log \
 		|| { tail -5 $(BUILD)/equivalence_selftest.log; echo "the proof failed for another reason"; exit 1; }
 	@echo "the proof finds the wrong gate, as it must"
 

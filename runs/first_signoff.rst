@@ -53,7 +53,7 @@ Parasitics
 ----------
 
 The first routed timing read every clock clean, and the shift round of repair
-added 186 hold buffers. laypnr's extraction had reached the timer with no
+added 186 hold buffers. The router's extraction had reached the timer with no
 wires at all, because ``extract_parasitics`` hands its result on only with
 ``-for_timing``. With it, the same round added 1,079 hold buffers, and every
 later figure here is extracted.

@@ -4,6 +4,7 @@ design = "design.json"
 # The layout's build folder; a trial layout is judged with -D flow=FOLDER.
 [vars]
 flow = "build/flow"
+handoff = "build/handoff"
 
 [files]
 synth = "$flow/synth.v"
@@ -145,3 +146,17 @@ scheme = "static"
 from = ["u_reg_port.cfg_tx_credit0", "u_reg_port.cfg_tx_credit1"]
 to = ["u_client_tx0.credit", "u_client_tx1.credit"]
 reason = "TX_CREDIT is loaded on fc_clk only when a link comes up, and is written while the link is down"
+
+# HAND-OFF VIEWS
+# The views that chip integration reads from the repository equal those of a fresh make handoff.
+[[rebuilt]]
+committed = "views/beryl_fcx.lef"
+built = "$handoff/beryl_fcx.lef"
+
+[[rebuilt]]
+committed = "views/beryl_fcx_*.lib"
+built = "$handoff/beryl_fcx_*.lib"
+
+[[rebuilt]]
+committed = "views/beryl_fcx_*.sdc"
+built = "$handoff/beryl_fcx_*.sdc"
