@@ -87,9 +87,10 @@ u_pending_bank      south  65.37 to 156.25   0.59 x width  MY R0 MY R0
 
 Both groups are flush with their edge. Banks 0 to 3 stand west to east.
 
-The chain-state group sits above the chain engine, IU decode and response
-generator, and its pair gap (90.03 to 94.03 um) takes the core clock pins and
-the clock mux. The pending group is shifted east towards line_tx. Between
+The chain-state group sits above the chain engine, and the core clock pins
+stand above its pair gap (90.03 to 94.03 um). The gap is too narrow for rows,
+which keep 2 um clear of each macro, so the clock mux is placed in the
+channel between banks 0 and 1, about 22 um west of the pins. The pending group is shifted east towards line_tx. Between
 the two rows 66.1 um of height stay free for the core logic. Macros are
 placed flush with the core edge, because rows under 14 um beside a macro
 would get no taps.
@@ -168,7 +169,7 @@ ICGx2_ASAP7_75t_SL                  u_gate_scan         scan_clk leg
 OR3x4_ASAP7_75t_SL                  clock_or            core tree root
 AO22x2 and INVx2, SLVT              clock_mux (3)       fc, line and reg
                                                         roots to scan_clk
-ICGx2 to ICGx8DC, 1,365             inferred            unit clock gates
+ICGx2 to ICGx8DC, 1,362             inferred            unit clock gates
 ==================================  ==================  ==================
 
 The ck_a and ck_b gates are enabled by the cross-coupled select
@@ -177,8 +178,8 @@ never run them beside scan_clk. The scan leg opens with scan_mode. Every cell
 of the clock wrappers is held against repair from the floorplan on, so that
 none is resized or given another flavour.
 
-Synthesis turns the register enables into clock gates at the leaves: 1,360
-gates drive 18,627 bits, about 14 flops each. They come out of synthesis
+Synthesis turns the register enables into clock gates at the leaves: 1,362
+gates drive 18,635 bits, about 14 flops each. They come out of synthesis
 with the test enable tied low, and the scan stage joins every one of them to
 scan_en, so shift clocks every flop. The floorplan check fails on a gate
 whose SE does not follow scan_en.
@@ -244,7 +245,7 @@ Margin could come from three places:
   mux placed nearer the centre with the clock pins' nets made longer
   instead, would shorten. The distance is the same either way, so the gain
   is only the quadratic part of the wire delay, a few picoseconds,
-- the unit clock gates. The tree builder sized 633 of the 1,365 gates into
+- the unit clock gates. The tree builder sized 633 of the 1,362 gates into
   LVT or RVT cells, against the plan's SLVT clock path. An SLVT gate of the
   same size is a few picoseconds faster,
 - the leaf buffer and gate, 110 ps together, whose load the builder chose
@@ -305,6 +306,99 @@ ck_a WNS in gfc32, ideal clocks        +130.1 ps
 The floorplan check fails when the placed utilization passes 65%, which
 keeps room for the clock tree and hold buffers before routing, or when SLVT
 cells pass 35% of the cells.
+
+Placement against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure:: placed_units.png
+
+   The final layout by unit (run ``final_signoff``), drawn by
+   ``make unit-picture``. Taps and fill are not drawn.
+
+Synthesis keeps unit names on the registers only, so the picture gives every
+other cell the unit of the nearest named cells in its fan-in and fan-out. The
+search runs breadth-first over the nets and skips clock pins, scan pins and
+nets of more than 32 pins. A cell reached from several units at the same
+depth takes the unit that most of its neighbours belong to. The scan_en tree
+and the buffers on scan links are reached only through scan pins, so a
+second pass follows those, and a clock gate takes the unit of the flops it
+clocks. Of 33,983 cells, 57 (0.17%) stay without a unit, all of them upper
+buffers of the scan_en tree.
+
+The units that face a port sit beside their pins, but several core units
+depart from the plan:
+
+- client_rx0 and client_rx1 hold a strip 15 to 20 um deep along the west
+  edge, each beside its own pins. The client_tx units keep only their port
+  side there (620 of the 6,018 cells of client_tx0 lie within 20 um of the
+  edge). The rest of client_tx0 forms a band from 20 to 84 um east and 75 to
+  104 um north, under the register port and chain-state bank 0, and
+  client_tx1 fills the south-west between the keep-out, the scan pins and
+  pending bank 0. Both share many nets with resp_gen (245 and 217) and with
+  line_rx (80 and 88), which pull them inwards.
+- resp_gen does not sit under the chain-state row. It lies west of the
+  centre, from 35 to 54 um east and 45 to 76 um north, between the two
+  client_tx units that take its frames, and has only 43 nets to the chain
+  engine.
+- iu_decode spreads. Most of it lies in the centre between resp_gen, rx_frame
+  and the pending logic, its largest neighbours. Its pacing counters (about
+  265 cells) sit in the north-west beside reg_port, with which they share 35
+  nets.
+- line_rx is the largest unit (9,865 cells, 2,374 um2). It fills the
+  north-east quarter east of chain-state bank 3, beside the ln_rx pins,
+  wider than the plan's 30 um east band. line_tx holds a strip about 29 um
+  wide along the east edge in the south, between pending bank 3 and the
+  ln_tx pins.
+- Between the SRAM rows (46.6 to 156.3 um east, 42.0 to 108.4 um north) we
+  find 4,095 um2 of cells. The largest shares are pending_data (17.7%),
+  status_recon (16.9%), client_tx0 (16.7%), the chain engine (15.5%) and
+  line_rx (11.5%). status_recon sits under chain-state banks 2 and 3, between
+  the chain engine (138 nets) and line_rx (46 nets), and not beside line_rx
+  in the east band as the plan drew it.
+- The channels of the chain-state row hold the chain engine (94% of their
+  cell area) and the clock tree. The channels of the pending row hold
+  pending_data (67%), line_tx (21%) and rx_frame (10%).
+
+Cells by kind
+~~~~~~~~~~~~~
+
+The final layout (run ``final_signoff``), counted by ``make cell-kinds``.
+A hold buffer counts for the stage that added it, found by comparing the
+instances of the stage databases. The rebuffer cells come from timing-driven
+global placement, and 1,023 of them, with the scan_en port buffer, form the
+scan_en tree to all 23,257 SE pins.
+
+=========================================  =======  ==========
+Kind                                         Cells  Area (um2)
+=========================================  =======  ==========
+Logic                                       22,584     2,468.5
+Tie cells                                       92         4.0
+Scan flops                                  21,894     7,989.2
+Non-scan flops, clock select                     4         1.5
+Non-scan flops, reset synchronizers             28        10.6
+Unit clock gates (ICG)                       1,362       755.6
+Clock wrapper cells (gates, muxes, OR)          14         2.0
+Clock tree buffers                             671       116.3
+Shift-balance buffers                            3         0.2
+Hold buffers, tree step, gfc32               3,324       282.3
+Hold buffers, route step, gfc32              1,263        92.7
+Hold buffers, ECO, shift                     1,393       108.3
+Hold buffers, ECO, gfc16                        67         4.9
+Hold buffers, ECO, gfc32                        15         1.1
+Placement repair (rebuffer), scan_en tree    1,023        97.8
+Placement repair (rebuffer), other nets      2,230       192.0
+Design repair (load_slew)                       51         5.8
+Port buffers                                   669        53.1
+Tap and end cells                            4,268       124.5
+Decap cells                                 38,784     7,828.8
+Filler cells                                28,322       589.6
+Standard cells, total                      128,061    20,728.8
+SRAM macros                                      8     5,617.9
+Instances                                  128,069    26,346.7
+=========================================  =======  ==========
+
+Without taps, decaps and fill these are the 56,687 cells of the final
+layout.
 
 .. figure:: ../runs/rtl_fixes.png
 

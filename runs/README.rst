@@ -43,6 +43,8 @@ Records
   the project's own layout checks.
 - ``insertion_margin.rst``: the stages of the core tree's latest path, and a
   trial with every unit clock gate SLVT.
+- ``drc_coverage.rst``: the DRC deck on nine further draws of windows, and
+  how much of the die the ten runs checked together.
 
 Outline
 -------

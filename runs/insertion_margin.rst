@@ -28,7 +28,7 @@ of the sinks, 82 um south of the mux and the OR at the north edge, and the
 edge comes back 70 um north to this sink.
 
 The path also shows that the tree builder gave the unit clock gates other
-flavours. All 1,365 gates leave placement as SLVT ICGx2, and after the tree
+flavours. All 1,362 unit gates leave placement as SLVT ICGx2, and after the tree
 627 are LVT and 6 RVT, against the plan's SLVT clock path. We put every gate
 back on the SLVT cell of its size right after the tree was built (trial
 folder ``flow_exp7``) and judged the result after the repair that follows

@@ -18,3 +18,4 @@ layout_closure_exp3,7a3f6d5,routed (GDS),133.5,0.0,11.1,,0,,
 layout_closure_exp6,7a3f6d5,routed (GDS),128.8,0.0,11.4,,0,12185.9,56687
 final_signoff,7a3f6d5,routed (GDS) and signed off,128.8,0.0,11.0,0.0987,0,12185.9,56687
 insertion_margin,7a3f6d5,clock tree (trial),,,,,,,
+drc_coverage,7a3f6d5,routed (GDS) DRC seeds 1 to 9,,,,,0,,
