@@ -20,3 +20,18 @@ GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
     -rd tech_file="$build/final.lyt" -rd layer_map= -rd seal_file= -rd out_file="$build/final.gds" \
     -r "$flow_home/util/def2stream.py"
 test -s "$build/final.gds"
+
+# The merge stamps every structure with the time of the run. The file is written again without those dates, so
+# that the same layout always gives the same GDS and its checksum names the release.
+python3 - "$build/final.gds" <<'SCRIPT'
+import sys
+import klayout.db as db
+
+path = sys.argv[1]
+layout = db.Layout()
+layout.read(path)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(path + ".tmp", options)
+SCRIPT
+mv "$build/final.gds.tmp" "$build/final.gds"

@@ -9,9 +9,11 @@ folder of its own::
    signoff run signoff/beryl_fcx.toml --only drc --seed N -j 3 --out build/signoff_drc_seedN
 
 on the final layout of commit 2dbb208, which the flow rebuilds unchanged
-from the release scripts (same DEF, netlist and GDS). Seed 0 is the draw of
-the whole sign-off run ``final_signoff``. ``make drc-coverage`` maps each
-run's windows onto the die's grid and counts them:
+from the release scripts (the same DEF and netlist). The GDS merge now writes
+the file without the dates of the run, and KLayout's layout comparison finds
+the rewritten GDS equal to the one checked here, shape for shape. Seed 0 is
+the draw of the whole sign-off run ``final_signoff``. ``make drc-coverage``
+maps each run's windows onto the die's grid and counts them:
 
 ====  =======  ==========  =============  ===========  =======
 Seed  Windows  DRC faults  Stock markers  New windows  Covered
