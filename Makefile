@@ -366,13 +366,13 @@ clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
 # CONTINUOUS INTEGRATION
-# The testbench with its coverage and mutants and the clock-switch test, then the flow through placement with
-# its checks.
+# The testbench with its coverage and mutants, the bench runs in the simulator with the internal check that
+# backs a surviving mutant, and the clock-switch test, then the flow through placement with its checks.
 include tests/bench.mk
 include tests/netlist.mk
 
 .PHONY: ci
 ci:
 	signoff run signoff/beryl_fcx.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
-	$(MAKE) clock-switch clock-switch-selftest
+	$(MAKE) bench-sim clock-switch clock-switch-selftest
 	$(MAKE) ci-flow

@@ -883,6 +883,219 @@ task automatic case_bank_burst();
   case_end();
 endtask
 
+// OVERRUN BURST
+// Both clients send a burst of frames without credit, each an SOF cut by the next one, while the line is stalled
+// and the queues are full. The SOFs come in faster than the core retires them, so the client receive FIFOs fill
+// well past their usual word or two before they drain. Every frame must still be dropped and counted in
+// RX_OVERRUN. +burst=N sets the frames of each burst.
+task automatic case_overrun_burst();
+  int frames;
+  if (!$value$plusargs("burst=%d", frames)) frames = 12;
+  case_begin("overrun_burst");
+  quiesce();
+  line.stall = 1;
+  for (int i = 0; i < 4; i++) begin
+    send(0, plain_frame(0, MAX_BODY, next_ox(0)));
+    send(1, plain_frame(1, MAX_BODY, next_ox(1)));
+  end
+  #(8000);
+  if (client0.credit != 0 || client1.credit != 0)
+    case_error($sformatf("clients still hold %0d and %0d credits with the line stalled", client0.credit, client1.credit));
+
+  // ahead of the frames that wait for credit, the last one whole
+  for (int port = 0; port < 2; port++) begin
+    for (int i = frames - 1; i >= 0; i--) begin
+      client_frame frame;
+      frame = plain_frame(port, i == frames - 1 ? 20 : 1, next_ox(port));
+      if (i < frames - 1) frame = faulty(port, frame, FAULT_CUT_SOF);
+      frame.port = port;
+      frame.overrun = 1;
+      if (port == 0) client0.queue.push_front(frame);
+      else client1.queue.push_front(frame);
+    end
+  end
+  #(4000);
+  line.stall = 0;
+  checkpoint();
+  case_end();
+endtask
+
+// COUNTER WRAP
+// A read that meets the wrap of a counter's low half must still return the whole count. LN_RX_ERROR is brought
+// to 65,535 with one-beat line frames of an unknown kind, and the frame that wraps it is aimed at the read,
+// because the carry into the high half follows the low half by a core cycle. The aim is measured first, away
+// from the wrap: the spacing in core edges, from the edge that samples the read's request to the edge that
+// samples the frame's beat, up to which the read takes the frame.
+realtime core_rise_time;
+realtime line_rise_time;
+realtime reg_fall_time;
+
+always @(posedge ck_a) if (!gfc16) core_rise_time = $realtime;
+always @(posedge ck_b) if (gfc16) core_rise_time = $realtime;
+always @(posedge line_clk) line_rise_time = $realtime;
+always @(negedge reg_clk) reg_fall_time = $realtime;
+
+// Index of the first core edge after a moment, counted from the latest edge, or zero for a moment on an edge,
+// where the simulator may take either order.
+function automatic longint core_edge_after(realtime moment);
+  real cycles;
+  cycles = (moment - core_rise_time) / core_period;
+  if (cycles - $floor(cycles) < 0.0005 / core_period || $floor(cycles) + 1 - cycles < 0.0005 / core_period) return 0;
+  return longint'($floor(cycles)) + 1;
+endfunction
+
+// The reg_clk falling edge at which to raise rg_req and the line_clk edge for the frame's beat, at a spacing.
+// The beat's side is counted from the next line_clk edge, where the line port passes a registered beat on. The
+// search runs over 1,000 reg_clk cycles, which bring the core clock to every phase against the other two.
+// reg_clk and line_clk keep one phase, so about one spacing in seventeen has no pair.
+function automatic bit shot_edges(int spacing, output realtime raise_time, output realtime beat_edge);
+  for (int cycle = 3; cycle < 1000; cycle++) begin
+    realtime request_edge;
+    longint request_index;
+    raise_time = reg_fall_time + cycle * reg_period;
+    request_edge = raise_time + reg_period - high_phase(reg_period);
+    request_index = core_edge_after(request_edge);
+    if (request_index == 0) continue;
+    for (int beats = -16; beats <= 16; beats++) begin
+      longint beat_index;
+      beat_edge = edge_after(line_rise_time, line_period, request_edge) + beats * line_period;
+      beat_index = core_edge_after(beat_edge + line_period);
+      if (beat_index != 0 && beat_index - request_index == spacing) return 1;
+    end
+  end
+  return 0;
+endfunction
+
+// One beat that LN_RX_ERROR counts: a frame of an unknown kind, counted at its wrap word, or a forwarded frame
+// ended with EOFa, counted at its end word in the core's next cycle.
+function automatic line_frame counted_frame(int port, bit aborted);
+  line_frame frame;
+  frame = new;
+  frame.port = port;
+  frame.wrap = wrap_word(aborted ? KIND_FORWARD : 4'h5, 4'h0, 6'h0, 8'h00, 8'h36);
+  frame.end_word = end_word(aborted ? OS_EOFA : OS_EOFT, 0);
+  return frame;
+endfunction
+
+// One read of LN_RX_ERROR with one counted frame on port 0 at a spacing. Where no pair of edges gives the
+// spacing, done is 0 and nothing is read or sent.
+task automatic wrap_shot(int spacing, bit aborted, output bit done, output logic [31:0] value);
+  realtime raise_time;
+  realtime beat_edge;
+  line_frame frame;
+  @(negedge reg_clk);
+  #(0.1);
+  done = shot_edges(spacing, raise_time, beat_edge);
+  if (!done) return;
+  frame = counted_frame(0, aborted);
+  frame.not_before = beat_edge - line_period + high_phase(line_period) - 0.5;
+  line.send(frame);
+  #(raise_time - 1.0 - $realtime);
+  read_counter(COUNTER_LN_RX_ERROR, value);
+  board.note($sformatf("counter_wrap: %0d with %s frame at %0d core edges", value, pick(aborted, "an aborted", "an unknown-kind"),
+                       spacing));
+  wait_line_sent(frame);
+  #(40 * core_period);
+endtask
+
+task automatic case_counter_wrap();
+  logic [31:0] value;
+  logic [31:0] count;
+  int taken;                     // latest spacing at which the read took the frame
+  int missed;                    // earliest spacing at which it did not
+  int spacing;
+  bit aborted;                   // the aimed frame is a forwarded one ended with EOFa
+  bit shot;
+  realtime started;
+  case_begin("counter_wrap");
+  quiesce();
+  clear_counters(16'h1 << COUNTER_LN_RX_ERROR);
+  count = 0;
+
+  // the aim, by bisection between a spacing that the read must take and one that it must miss
+  taken = -30;
+  missed = 20;
+  for (int round = 0; missed - taken > 1; round++) begin
+    spacing = round == 0 ? taken : round == 1 ? missed : (taken + missed) / 2;
+    wrap_shot(spacing, 0, shot, value);
+
+    // a spacing without edges is passed over for its neighbours
+    for (int step = 1; !shot && round > 1 && step < missed - taken; step++) begin
+      spacing = (taken + missed) / 2 + (step % 2 == 1 ? (step + 1) / 2 : -(step / 2));
+      if (spacing > taken && spacing < missed) wrap_shot(spacing, 0, shot, value);
+    end
+    if (!shot && round > 1) break;
+    if (!shot) begin
+      case_error($sformatf("no reg_clk and line_clk edges lie %0d core edges apart", spacing));
+      case_end();
+      return;
+    end
+
+    if (value !== count && value !== count + 1) begin
+      case_error($sformatf("LN_RX_ERROR reads %0d, expected %0d or %0d", value, count, count + 1));
+      case_end();
+      return;
+    end
+    if (round == 0 && value !== count + 1 || round == 1 && value !== count) begin
+      case_error($sformatf("LN_RX_ERROR reads %0d with the frame %0d core edges after the read's request", value, spacing));
+      case_end();
+      return;
+    end
+    if (value === count + 1) taken = spacing;
+    else missed = spacing;
+    count++;
+  end
+
+  // the bracket again at other phases of the core clock, which must give the same outcomes
+  for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+    spacing = repeat_index % 2 == 0 ? taken : missed;
+    wrap_shot(spacing, 0, shot, value);
+    if (!shot || value !== count + (spacing == taken)) begin
+      case_error($sformatf("LN_RX_ERROR reads %0d with the frame %0d core edges after the read's request, expected %0d",
+                           value, spacing, count + (spacing == taken)));
+      case_end();
+      return;
+    end
+    count++;
+  end
+
+  // A spacing without edges inside the bracket is reached by the frame counted a cycle later, one spacing
+  // earlier.
+  aborted = 0;
+  if (missed - taken == 2) begin
+    wrap_shot(taken, 1, shot, value);
+    if (!shot || value !== count && value !== count + 1) begin
+      case_error($sformatf("LN_RX_ERROR reads %0d, expected %0d or %0d", value, count, count + 1));
+      case_end();
+      return;
+    end
+    aborted = value === count + 1;
+    count++;
+  end
+  else if (missed - taken != 1) case_error($sformatf("the aim lies between %0d and %0d core edges", taken, missed));
+  board.note($sformatf("counter_wrap: a read takes a frame up to %0d core edges after its request, and misses one at %0d%s",
+                       taken, missed, aborted ? ", and takes one counted a cycle later at the first" : ""));
+
+  // the low half at 16'hFFFF, by unknown-kind frames on both ports, a beat every line_clk cycle
+  for (int i = count; i < 65535; i++) line.send(counted_frame(i % 2, 0));
+  started = $realtime;
+  while (!line.idle() && $realtime - started < 200000) #(100);
+  if (!line.idle()) case_error("the unknown-kind frames were not all sent within 200 us");
+  #(100);
+  read_counter(COUNTER_LN_RX_ERROR, value);
+  if (value != 65535) case_error($sformatf("LN_RX_ERROR reads %0d after 65,535 counted frames", value));
+
+  // the frame that wraps it, aimed at the read
+  wrap_shot(taken, aborted, shot, value);
+  if (!shot) case_error($sformatf("no reg_clk and line_clk edges lie %0d core edges apart near the wrap", taken));
+  else if (value != 65535 && value != 65536)
+    case_error($sformatf("a read across the wrap of LN_RX_ERROR returned %0d, expected 65,535 or 65,536", value));
+  read_counter(COUNTER_LN_RX_ERROR, value);
+  if (value != 65536) case_error($sformatf("LN_RX_ERROR reads %0d after its wrap, expected 65,536", value));
+  checkpoint();
+  case_end();
+endtask
+
 // SEQUENCE
 task automatic test_directed();
   configure(2'b11, 16'd8);
@@ -897,5 +1110,7 @@ task automatic test_directed();
   case_line_reset_drops_kind2();
   case_fc_reset_drops_check();
   case_bank_burst();
+  case_overrun_burst();
+  case_counter_wrap();
   if (cases_failed > 0) board.error($sformatf("%0d directed cases failed", cases_failed));
 endtask

@@ -274,7 +274,8 @@ module client_model #(
     words.push_back(os_word(OS_SOF, current.sof_code));
     case (current.fault)
       FAULT_CUT_IDLE, FAULT_CUT_SOF, FAULT_CUT_RRDY, FAULT_CUT_LRR, FAULT_CUT_UNKNOWN, FAULT_CUT_VIOLATION: begin
-        current.body = current.body[0:current.cut_at - 1];
+        // Trimmed word by word, since simulators disagree on a slice that ends before it starts.
+        while (current.body.size() > current.cut_at) void'(current.body.pop_back());
         foreach (current.body[i]) words.push_back(data_word(current.body[i]));
         case (current.fault)
           FAULT_CUT_IDLE: words.push_back(os_word(OS_IDLE));

@@ -4,8 +4,10 @@
 
 BENCH_BUILD ?= build/bench
 BENCH_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tests/models/*.v))
+# The internal check of tb/bound_checks.sv binds into the design, which the sign-off bench may not do, so
+# design.json leaves it out.
 BENCH_FILES = tb/fcx_tb_pkg.sv tb/ref_model.sv tb/scoreboard.sv tb/far_end.sv tb/client_model.sv \
-	tb/line_model.sv tb/register_model.sv tb/beryl_fcx_tb.sv
+	tb/line_model.sv tb/register_model.sv tb/bound_checks.sv tb/beryl_fcx_tb.sv
 BENCH_INCLUDES = tb/beryl_fcx_tests.svh tb/beryl_fcx_directed.svh
 CLOCK_SWITCH_FILES = $(filter-out tb/beryl_fcx_tb.sv,$(BENCH_FILES)) tests/clock_switch_tb.sv
 
@@ -79,6 +81,17 @@ bench-sim: $(BENCH_BUILD)/bench.f
 	@test -n "$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
 	$(call bench_runs,$(SIMULATE) --timescale 1ns/1ps -Itb -f $(BENCH_BUILD)/bench.f --top beryl_fcx_tb,.sim)
 	$(call bench_verdict,$(BENCH_LOGS:.log=.sim.log))
+
+# CUT-FRAME BURST, A LISTED MISS
+# Both clients send 40 frames without credit, each cut by the next SOF, while the line is stalled. The client
+# receive FIFO overflows from about 24 such frames a port and RX_OVERRUN misses frames, so this run fails on the
+# frozen RTL. It stays outside the sign-off bench, and the README lists it as open.
+.PHONY: bench-overrun-burst
+bench-overrun-burst: $(BENCH_BUILD)/bench.f
+	@test -n "$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
+	$(SIMULATE) --timescale 1ns/1ps -Itb -f $(BENCH_BUILD)/bench.f --top beryl_fcx_tb +test=directed +burst=40 \
+		$(BENCH_PERIOD) > $(BENCH_BUILD)/overrun_burst.sim.log 2>&1; echo $$? > $(BENCH_BUILD)/overrun_burst.sim.log.status
+	$(call bench_verdict,overrun_burst.sim.log)
 
 # CLOCK SWITCH
 $(BENCH_BUILD)/clock_switch/bench: $(BENCH_RTL) $(CLOCK_SWITCH_FILES)
