@@ -45,6 +45,12 @@ Records
   trial with every unit clock gate SLVT.
 - ``drc_coverage.rst``: the DRC deck on nine further draws of windows, and
   how much of the die the ten runs checked together.
+- ``mutant_tests.rst``: tests for the three surviving mutants, and a fault
+  of the receive path that one of them found.
+- ``clock_switch_netlist.rst``: the clock switch on the final routed netlist,
+  with the layout's delays and without.
+- ``handoff_views.rst``: timing views per mode and corner, self-contained
+  constraints, and their check in OpenSTA.
 
 Outline
 -------

@@ -19,3 +19,6 @@ layout_closure_exp6,7a3f6d5,routed (GDS),128.8,0.0,11.4,,0,12185.9,56687
 final_signoff,7a3f6d5,routed (GDS) and signed off,128.8,0.0,11.0,0.0987,0,12185.9,56687
 insertion_margin,7a3f6d5,clock tree (trial),,,,,,,
 drc_coverage,7a3f6d5,routed (GDS) DRC seeds 1 to 9,,,,,0,,
+mutant_tests,7a3f6d5,bench and mutants,,,,,,,
+clock_switch_netlist,7a3f6d5,final netlist simulation,,,,,,,
+handoff_views,7a3f6d5,hand-off views and their check,129.6,0.0,11.4,,,,
