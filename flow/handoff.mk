@@ -14,6 +14,7 @@ STA_LIBS = $(BUILD)/sta_libs
 SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach process,SS TT FF,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(process)_nldm_220123.lib))
 
 sta-libraries:
+	@mkdir -p $(STA_LIBS)
 	@python3 flow/icg_arcs.py $(STA_LIBS) $(SEQ_LIBS) > $(BUILD)/sta_libs.log || { cat $(BUILD)/sta_libs.log; exit 1; }
 
 # HAND-OFF VIEWS
