@@ -7,8 +7,9 @@ clock ports and is signed off in three modes: gfc32 (core on ck_a), gfc16
 (core on ck_b) and shift (every root on scan_clk). Integration receives an
 abstract, a netlist, a Liberty view for each mode and corner, the constraints
 of each mode, the GDS and the parasitics of each corner. The release layout
-is that of the run ``final_signoff``, and every figure below is from that run
-unless another is named.
+is that of release 1.0 (run ``release_1_0``), the layout of ``final_signoff``
+rebuilt with the same DEF and netlist, and every figure below is from those
+runs unless another is named.
 
 Clocks
 ------
@@ -34,7 +35,7 @@ leg of the mux, and fc, line and reg through a mux at each root.
 Insertion is the late rising arrival from the clock port to the latest flop
 or SRAM clock pin of the domain. Skew is the latest arrival less the
 earliest. The figures come from ``make clock-report`` on the final layout of
-``final_signoff``. Each cell gives insertion and skew in ps. In shift both
+``release_1_0``, equal to those of ``final_signoff``. Each cell gives insertion and skew in ps. In shift both
 are counted from scan_clk.
 
 ======  =======  ==============  ==============  ==============

@@ -51,6 +51,8 @@ Records
   with the layout's delays and without.
 - ``handoff_views.rst``: timing views per mode and corner, self-contained
   constraints, and their check in OpenSTA.
+- ``release_1_0.rst``: make signoff and the release run from a clean checkout
+  of the release commit.
 
 Outline
 -------

@@ -22,3 +22,4 @@ drc_coverage,7a3f6d5,routed (GDS) DRC seeds 1 to 9,,,,,0,,
 mutant_tests,7a3f6d5,bench and mutants,,,,,,,
 clock_switch_netlist,7a3f6d5,final netlist simulation,,,,,,,
 handoff_views,7a3f6d5,hand-off views and their check,129.6,0.0,11.4,,,,
+release_1_0,7a3f6d5,routed (GDS) and signed off for release,128.8,0.0,11.0,0.0987,0,12185.9,56687
