@@ -1111,6 +1111,13 @@ task automatic test_directed();
   case_fc_reset_drops_check();
   case_bank_burst();
   case_overrun_burst();
-  case_counter_wrap();
   if (cases_failed > 0) board.error($sformatf("%0d directed cases failed", cases_failed));
+endtask
+
+// The counter wrap spends about 135 us of simulated time on its 65,535 line frames. It runs after the short
+// register test, so that no gate-level run carries both it and the other directed cases.
+task automatic test_counter_wrap();
+  cases_failed = 0;
+  case_counter_wrap();
+  if (cases_failed > 0) board.error("the counter wrap case failed");
 endtask

@@ -560,7 +560,10 @@ module beryl_fcx_tb;
       "gfc16": test_gfc16();
       "stall": test_stall();
       "resets": test_resets();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_counter_wrap();
+      end
       "random": test_random();
       "directed": test_directed();
       default: board.error($sformatf("unknown test %s", test_name));
