@@ -1,5 +1,8 @@
-Beryl-FCX release 1.0
-=====================
+Beryl-FCX releases
+==================
+
+Release 1.0
+-----------
 
 Release 1.0 is the Beryl-FCX block as commit 9842036 (tag ``v1.0``)
 builds it: the FICON channel-extension engine in ASAP7, one flat block
@@ -7,7 +10,7 @@ builds it: the FICON channel-extension engine in ASAP7, one flat block
 signed off at 1.0625 GHz in gfc32, gfc16 and shift.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL, frozen at commit 7a3f6d5 (commit be6d05e corrects a comment
   only), with EXCH_DEPTH 32, and its self-checking testbench.
@@ -29,7 +32,7 @@ The GDS that ``make handoff`` writes from this commit has the SHA-256
 The GDS merge writes no dates, so a rebuild gives the same file.
 
 Checks
-------
+~~~~~~
 
 From a clean checkout of 9842036 we ran ``make signoff`` and then
 ``signoff run signoff/beryl_fcx.toml --release`` (run ``release_1_0``):
@@ -71,7 +74,7 @@ Not run, or run in part:
   rules.
 
 Weaknesses still listed
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - A burst of 24 or more frames without credit, each cut by the next SOF, on
   both client ports overflows the client receive FIFO, and with 40 frames
@@ -93,3 +96,27 @@ Weaknesses still listed
   behind the scan leg in shift, so chip-level timing in shift needs the
   library copies that ``make sta-libraries`` writes (Beryl-FCX integration
   notes, section Views).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 87d10c8 (tag ``v1.0.1``). It changes the testbench
+and the sign-off configuration, not the design: the RTL, the scripts, the
+layout, the views and the GDS (same SHA-256 as above) are those of 1.0.
+
+The release run of 1.0 passed on one machine. A clean rebuild of 9842036
+on a slower machine then ended in SIGNOFF FAIL, because the gate-level runs
+of the directed test on the final netlist gave no verdict within the
+sign-off's 20-minute time-out. 1.0.1 moves the counter wrap case of the
+directed test into the register run (tb/, commit 87d10c8), so that no run
+simulates more than 190 us, and sets ``patience = 3`` in
+signoff/beryl_fcx.toml, which gives a gate-level run 60 minutes. No test was
+weakened, and the mutants check was run again on the moved case.
+
+From a clean checkout of 87d10c8, ``make signoff`` gave SIGNOFF PASS in 78
+minutes (30 checks passed, frozen, antenna, levels and faults not
+applicable), with the same figures as 1.0, and the project's layout checks
+and their self-tests passed. The slowest gate-level run took 605 s against
+its limit of 3,600 s (runs/gate_level_time.rst). The release run
+(``--release``) was not repeated on 87d10c8, and the slower machine was not
+available to run it again.

@@ -20,7 +20,8 @@ Bench runs               12, pass              12, pass
 =======================  ====================  ====================
 
 Survivor 95 (rtl/reg_port.sv:182, the register read taken one core cycle
-early) is now killed by the directed case ``counter_wrap``. It brings
+early) is now killed by the case ``counter_wrap``, which runs after the
+register test in the bench run ``registers`` since commit 87d10c8. It brings
 LN_RX_ERROR to 65,535 with one-beat line frames of an unknown kind, aims the
 frame that wraps the low half at a read, and checks that the read returns
 65,535 or 65,536 and the next one 65,536. The case first measures, away from

@@ -23,3 +23,4 @@ mutant_tests,7a3f6d5,bench and mutants,,,,,,,
 clock_switch_netlist,7a3f6d5,final netlist simulation,,,,,,,
 handoff_views,7a3f6d5,hand-off views and their check,129.6,0.0,11.4,,,,
 release_1_0,7a3f6d5,routed (GDS) and signed off for release,128.8,0.0,11.0,0.0987,0,12185.9,56687
+gate_level_time,7a3f6d5,routed (GDS) and signed off after the gate-level split,128.8,0.0,11.0,0.0987,0,12185.9,56687
