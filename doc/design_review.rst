@@ -214,3 +214,63 @@ Protocol model
        ``line_reset_drops_kind2`` and ``fc_reset_drops_check`` of run
        ``directed`` (fc_rst_n swept over 18 points from the command's EOF to
        the answer's SOF): pass
+
+Receive fix of release 1.1
+--------------------------
+
+The change of release 1.1 (eco/eco1_rtl.patch) lets the receive framer cut
+a frame that the core does not keep with the next SOF in one core cycle,
+where 1.0 spent two. Before the patch was written it was reviewed by a
+reviewer who had no part in it, given the specification, the plan and the
+proposed change, who worked the failing burst, SOF after SOF, mixed credited
+and uncredited frames, every reset and the response bound of 16 core and
+8 fc_clk cycles through it. The review found no functional fault in the
+change. Its findings on the proposal:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Port 1 sends maximum frames back to back while port 0 sends SOF after
+       SOF. Port 0's SOF is often still in the event register when its next
+       SOF arrives, so that cut takes the extra cycle, and every core cycle is
+       granted. The proposal's bound of 0.925 cycles per cycle was wrong.
+     - low
+     - The argument in the specification now counts per port: the extra cycle
+       falls only in a cycle the other port leaves free, and each port needs
+       at most 0.4625 of the cycles against the 0.5 it gets.
+     - case ``cut_stream`` of runs ``stall`` and ``gfc16`` (1,000 frames a
+       port in each pattern, both ports at once, counters checked, no FIFO
+       assertion): pass
+   * - E2
+     - The proposed assertion that the two overrun bits are never set in one
+       cycle cannot fail, since the receive stream carries one port a cycle,
+       and it does not guard the new risk of a one-event cut while the writer
+       is still inside the frame.
+     - low
+     - Assertions that no kept SOF arrives while the writer (pending_data) or
+       the decoder (iu_decode) is inside a frame.
+     - both assertions in every bench run: never fire
+   * - E3
+     - By the review's own cycle model, the 1.0 FIFO fills only near the end
+       of the 40-frame burst, so that burst may not show the fault.
+     - low
+     - None to the design. On the 1.0 RTL the burst overflows the FIFO (its
+       assertion fires) and counts 79 of 80 in both rates, and the stream
+       rounds fail by a wide margin.
+     - cases ``cut_burst`` and ``cut_stream``, each seen to fail on 1.0
+   * - E4
+     - With fewer cycles of backlog the SOF events reach the core sooner, so
+       near an R_RDY a different frame may take the credit than in 1.0.
+     - low
+     - None. The specification's rule is unchanged, and 1.1 comes nearer to
+       it. A bench case with distinct frames then showed that the rule is
+       still not met exactly, in 1.0 and 1.1 alike, which stays open.
+     - ``make eco1-bench-credit``, a listed failing run (credit taken by a
+       frame that reached the port up to four words before the R_RDY left)

@@ -194,6 +194,24 @@ by the client from the moment its R_RDY has left the port. A client that
 sends a frame without a credit breaks the protocol. Such a frame is dropped without
 changing any state, and RX_OVERRUN counts it.
 
+The receive path keeps up with one word per fc_clk cycle on both ports at
+once, at either rate, whatever the words are. The core takes one word a core
+cycle from the two client FIFOs in turn, and each port sends at most 0.4
+words per core cycle (425 MHz against 1,062.5 MHz, and 212.5 MHz against
+531.25 MHz). While both ports have words waiting, each gets every other core
+cycle. A word costs one core cycle. An SOF or a link-down marker that cuts a
+frame the block keeps costs one more, and a kept frame needs a credit, which
+the block grants at most once every 16 core cycles per port. A port then
+needs at most 0.4 + 1/16 = 0.4625 of the core cycles, against the 0.5 it
+gets. A frame the block does not keep (sent without credit, or dropped by a
+reset or the state sweep) is cut by the next SOF without the extra cycle,
+except right after that frame's own SOF, and that happens only in a cycle
+that the other port leaves free. The path so keeps up with up to 0.4375
+words per core cycle on each port with credited frames, and 0.5 without.
+Up to release 1.0 every cut cost the extra cycle, so cut frames without
+credit on both ports at full rate overflowed the FIFO and lost an SOF from
+the counts.
+
 Client transmit and credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -255,3 +255,7 @@ What the models leave out
 - More than 6 verdicts in the pipeline model. With 8 verdicts it passes in
   133 s, and we keep 6 so that both models stay well inside five minutes
   on a loaded machine.
+- The receive framer's cycle count per word. The models take one event per
+  frame boundary, so the receive fix of release 1.1, which saves a core
+  cycle on frames the block does not keep, changes neither model. The
+  bench's cut-frame cases cover that rate instead.
