@@ -14,6 +14,7 @@ SYNTH_SETTINGS = CLOCK_GATING=$(CLOCK_GATING) PARAMETERS=$(if $(EXCH_DEPTH),EXCH
 include tools/tools.mk
 include model/model.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_BASE = flow/platform.tcl flow/setup.tcl flow/checks.tcl
@@ -273,17 +274,42 @@ layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest clock-report
 	@echo "the layout checks fail on the bad cases, as they must"
 
 # SIGN-OFF
-# Every stage from the RTL to the GDS and the hand-off views, then the whole sign-off run and the project's own
-# checks. The checks run whatever the verdict, and the target fails if either does. RECORD=1 renews the figures
-# in runs/signoff.csv.
+# Every stage from the RTL to 1.0's GDS and hand-off views, the ECO on that layout with its own views, then the
+# whole sign-off of both configurations side by side, seven threads each, and the project's own checks on both
+# layouts. The checks run whatever the verdicts, and the target fails if any verdict or check does. RECORD=1
+# renews the figures of both in runs/signoff.csv.
 RECORD ?=
+ECO_HANDOFF ?= build/eco1_handoff
+ECO_SIGNOFF ?= build/signoff_eco1
+
 signoff: handoff
-	@mkdir -p $(BUILD)
-	signoff run signoff/beryl_fcx.toml -j 8 -D flow=$(BUILD) -D handoff=$(HANDOFF) $(if $(RECORD),--record) --out $(SIGNOFF_FULL) \
-		> $(BUILD)/signoff.log 2>&1; \
-		verdict=$$?; cat $(BUILD)/signoff.log; \
-		$(MAKE) layout-checks layout-checks-selftest; checks=$$?; \
-		tail -1 $(BUILD)/signoff.log; exit $$(( verdict || checks ))
+	$(MAKE) eco1
+	$(MAKE) eco1-handoff
+	@mkdir -p $(BUILD) $(ECO_BUILD)
+	signoff run signoff/beryl_fcx.toml -j 7 -D flow=$(BUILD) -D handoff=$(HANDOFF) $(if $(RECORD),--record) \
+		--out $(SIGNOFF_FULL) > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/beryl_fcx_eco1.toml -j 7 -D base=$(BUILD) -D flow=$(ECO_BUILD) -D handoff=$(ECO_HANDOFF) \
+		$(if $(RECORD),--record) --out $(ECO_SIGNOFF) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
+	wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; \
+	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log; \
+	$(MAKE) layout-checks layout-checks-selftest handoff-sdc-check; checks=$$?; \
+	$(MAKE) eco1-layout-checks; eco_checks=$$?; \
+	tail -1 $(BUILD)/signoff.log; tail -1 $(ECO_BUILD)/signoff.log; \
+	exit $$(( verdict || eco_verdict || checks || eco_checks ))
+
+# The ECO's hand-off views and layout checks, on the ECO's folder, which make eco1 has set up so that the main
+# flow's targets read its final layout and build nothing of 1.0 again.
+.PHONY: eco1-handoff eco1-views eco1-layout-checks
+eco1-handoff: $(ECO_BUILD)/eco1_adopted
+	$(MAKE) handoff BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF)
+
+eco1-views: eco1-handoff
+	@mkdir -p views/eco1
+	cp $(addprefix $(ECO_HANDOFF)/,$(VIEWS)) views/eco1/
+
+eco1-layout-checks: $(ECO_BUILD)/eco1_adopted
+	$(MAKE) layout-checks BUILD=$(ECO_BUILD) SIGNOFF_FULL=$(ECO_SIGNOFF) NETLIST_BUILD=$(ECO_BUILD)/netlist_sim
+	$(MAKE) handoff-sdc-check BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF)
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	DEF=$(BUILD)/placed.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
@@ -366,13 +392,17 @@ clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
 # CONTINUOUS INTEGRATION
-# The testbench with its coverage and mutants, the bench runs in the simulator with the internal check that
-# backs a surviving mutant, and the clock-switch test, then the flow through placement with its checks.
+# The testbench with its coverage and mutants, on the RTL and on the patched copy of the ECO, the bench runs in
+# the simulator with the internal check that backs a surviving mutant, and the clock-switch test, then the flow
+# through placement with its checks.
 include tests/bench.mk
 include tests/netlist.mk
+include tests/eco1.mk
 
 .PHONY: ci
 ci:
 	signoff run signoff/beryl_fcx.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(MAKE) eco1-src
+	signoff run signoff/beryl_fcx_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco1_function
 	$(MAKE) bench-sim clock-switch clock-switch-selftest
 	$(MAKE) ci-flow
