@@ -406,3 +406,56 @@ layout.
    Chain-state SRAMs on the north edge, pending-data SRAMs on the south
    edge, the keep-out at the south-west corner, and the M8 and M9 straps
    over the core.
+
+Spare cells
+-----------
+
+Release 1.1 adds a bank of spare cells in its ECO (flow/spares.tcl), so that
+a later fix can be made in metal alone. Each of the 13 units but the core
+clocking gets one cluster of eleven spares and two ties, placed in free
+sites as near the unit's centre of gravity as the rows allow, outside the
+keep-out and 2 um clear of the SRAMs. No 1.0 cell moves for them. The
+gates' inputs are tied to the cluster's low or high tie, whichever gives
+the gate its lower leakage, their outputs are left open, and they are
+dont_touch so that repair leaves them alone. The flop's data is tied low.
+It takes the clock leaf, scan enable and chain place of its unit's nearest
+scan flop on a leaf that no clock gate drives, just ahead of that flop in
+the chain, so the chains stay whole and the flop's next state is a constant
+that the equivalence check settles.
+
+=======  ====================  ===========  =====
+Kind     Cell                  Per cluster  Total
+=======  ====================  ===========  =====
+flop     SDFHx1_ASAP7_75t_R    1            13
+xor2     XOR2x2_ASAP7_75t_R    1            13
+aoi21    AOI21x1_ASAP7_75t_R   1            13
+oai21    OAI21x1_ASAP7_75t_R   1            13
+nand2    NAND2x1_ASAP7_75t_R   1            13
+nor2     NOR2x1_ASAP7_75t_R    1            13
+buf      BUFx2_ASAP7_75t_R     1            13
+inv      INVx1_ASAP7_75t_R     2            26
+ties     TIELOx1, TIEHIx1      2            26
+=======  ====================  ===========  =====
+
+That is 117 spares and 26 ties, 143 cells. The clusters lie within 0.6 um
+of their unit's centre:
+
+============  ================  ==================================
+Unit          Centre (um)       Cluster (um)
+============  ================  ==================================
+u_chain       (89.97, 104.62)   (88.88, 103.41) to (91.15, 105.84)
+u_client_rx0  (8.08, 108.12)    (6.80, 106.92) to (9.07, 109.35)
+u_client_rx1  (10.51, 46.66)    (8.80, 45.36) to (13.34, 47.52)
+u_client_tx0  (50.50, 88.71)    (50.00, 87.75) to (51.35, 89.64)
+u_client_tx1  (44.57, 26.01)    (43.90, 25.11) to (45.47, 26.73)
+u_iu_decode   (57.51, 70.42)    (56.86, 69.66) to (58.21, 71.28)
+u_line_rx     (163.38, 105.98)  (162.27, 105.30) to (163.94, 106.92)
+u_line_tx     (170.66, 32.64)   (169.61, 31.86) to (171.72, 33.75)
+u_pending     (113.94, 47.03)   (112.27, 44.82) to (115.40, 48.60)
+u_recon       (121.86, 81.74)   (121.07, 81.00) to (122.96, 82.89)
+u_reg_port    (31.35, 128.07)   (30.02, 126.90) to (32.83, 129.33)
+u_resp_gen    (44.27, 62.61)    (43.58, 61.83) to (44.93, 63.45)
+u_rx_frame    (66.84, 54.31)    (66.04, 53.46) to (67.77, 55.35)
+============  ================  ==================================
+
+The figures are those of the ECO's report (spares.rpt in its build folder).

@@ -248,9 +248,14 @@ estimates:
 Views
 -----
 
-``make handoff`` writes every view into build/handoff/, and ``make views``
-copies the abstract, the timing views and the constraints into views/, where
-they are committed. The netlist, the GDS and the SPEF are not committed. ``make signoff`` rebuilds everything
+Release 1.1 is the current release. Its views come from the ECO's layout:
+``make eco1-handoff`` writes them into build/eco1_handoff/, and
+``make eco1-views`` copies the abstract, the timing views and the
+constraints into views/eco1/, where they are committed. The ports, pins and
+outline are those of 1.0, so the abstract differs from 1.0's only inside
+the block. Release 1.0's views stay in views/, where ``make handoff`` and
+``make views`` rebuild them from the frozen RTL, and the table below names
+those paths. The netlist, the GDS and the SPEF are not committed. ``make signoff`` rebuilds everything
 from the RTL and runs the whole sign-off, which proves the committed views
 equal to a fresh build. MODE is gfc32, gfc16 or shift, and CORNER is slow,
 typical or fast.
