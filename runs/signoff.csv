@@ -18,3 +18,22 @@ beryl_fcx,setup_slack_ns,0.135144
 beryl_fcx,synth_cells,46046
 beryl_fcx,timed_endpoints,138159
 beryl_fcx,wire_length_um,387583
+beryl_fcx_eco1,bench_both_rx_words_per_kcycle,785
+beryl_fcx_eco1,bench_both_tx_words_per_kcycle,785
+beryl_fcx_eco1,bench_port1_tx_words_per_kcycle_flowing,394
+beryl_fcx_eco1,bench_port1_tx_words_per_kcycle_port0_stalled,394
+beryl_fcx_eco1,bench_rx_words_per_kcycle,788
+beryl_fcx_eco1,bench_tx_words_per_kcycle,783
+beryl_fcx_eco1,cell_area_um2,12203.4
+beryl_fcx_eco1,core_area_um2,28261.3
+beryl_fcx_eco1,die_area_um2,28261.3
+beryl_fcx_eco1,excepted_endpoints,6672
+beryl_fcx_eco1,exceptions,22
+beryl_fcx_eco1,hold_slack_ns,0.009533
+beryl_fcx_eco1,max_delays_ns,0.941
+beryl_fcx_eco1,period_ns,0.941
+beryl_fcx_eco1,power_mw,63.6156
+beryl_fcx_eco1,setup_slack_ns,0.108862
+beryl_fcx_eco1,synth_cells,45924
+beryl_fcx_eco1,timed_endpoints,138198
+beryl_fcx_eco1,wire_length_um,390069
