@@ -283,7 +283,7 @@ ECO_HANDOFF ?= build/eco1_handoff
 ECO_SIGNOFF ?= build/signoff_eco1
 
 signoff: handoff
-	$(MAKE) eco1
+	$(MAKE) eco1 eco1-src
 	$(MAKE) eco1-handoff
 	@mkdir -p $(BUILD) $(ECO_BUILD)
 	signoff run signoff/beryl_fcx.toml -j 7 -D flow=$(BUILD) -D handoff=$(HANDOFF) $(if $(RECORD),--record) \
