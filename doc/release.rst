@@ -120,3 +120,32 @@ and their self-tests passed. The slowest gate-level run took 605 s against
 its limit of 3,600 s (runs/gate_level_time.rst). The release run
 (``--release``) was not repeated on 87d10c8, and the slower machine was not
 available to run it again.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 94b745b (tag ``v1.1``) and is the current release.
+It fixes the receive overrun of 1.0 as an ECO on 1.0's routed layout: the
+RTL and test changes are patches in eco/, applied to copies in the build
+folder, so rtl/ and the 1.0 scripts stay as they were and ``make`` still
+rebuilds 1.0. The ECO adds 113 cells and 143 spare cells, removes 93 gates
+and moves no 1.0 cell (runs/eco1.rst). Its views are in views/eco1/.
+
+The GDS that ``make eco1-handoff`` writes has the SHA-256
+
+::
+
+   7e4f62183bc896f61a6ee0732903899c01fcb5e040692e521fd2b13e7f933394  beryl_fcx.gds
+
+From a clean checkout of 94b745b, the ECO's sign-off in ``make signoff``
+and ``signoff run signoff/beryl_fcx_eco1.toml --release`` both gave SIGNOFF
+PASS (31 passed, antenna, levels and faults not applicable), and the ECO's
+layout checks passed. The 1.0 configuration's run inside the same make
+signoff was stopped by the out-of-memory killer while the release run ran
+beside it, and passed when run again alone. CI (``.ci/run``) passed on
+77f61db, before the last Makefile change, in 991 s.
+
+Open in 1.1: the credit attribution near an R_RDY (``make
+eco1-bench-credit`` fails), mutant 1 backed only by a bound check, and the
+weaknesses of 1.0 other than the overrun.
+

@@ -53,6 +53,8 @@ Records
   constraints, and their check in OpenSTA.
 - ``release_1_0.rst``: make signoff and the release run from a clean checkout
   of the release commit.
+- ``eco1.rst``: the receive overrun fix as an ECO on the 1.0 layout, with
+  spare cells, and the sign-off of release 1.1.
 - ``gate_level_time.rst``: the gate-level run that timed out on a slower
   machine, the split of the directed test, and the wall time of every
   gate-level run in a whole sign-off.
