@@ -220,12 +220,12 @@ Receive fix of release 1.1
 
 The change of release 1.1 (eco/eco1_rtl.patch) lets the receive framer cut
 a frame that the core does not keep with the next SOF in one core cycle,
-where 1.0 spent two. Before the patch was written it was reviewed by a
-reviewer who had no part in it, given the specification, the plan and the
-proposed change, who worked the failing burst, SOF after SOF, mixed credited
-and uncredited frames, every reset and the response bound of 16 core and
-8 fc_clk cycles through it. The review found no functional fault in the
-change. Its findings on the proposal:
+where 1.0 spent two. Before the patch was written, the proposed change had an
+independent review against the specification and the plan. The review
+worked the failing burst, SOF after SOF, mixed credited and uncredited
+frames, every reset and the response bound of 16 core and 8 fc_clk cycles
+through the change, and found no functional fault in it. Its findings on the
+proposal:
 
 .. list-table::
    :header-rows: 1

@@ -47,8 +47,8 @@ of global placement 50,322 cells and the macros cover 16,570.6 um2, which is
 59.10% of the core less the keep-out, beside the 52.97% of the synthesized
 netlist (``make place``, commit f4d454a).
 
-Die and core are the same rectangle, and the pins stand on its edge. We round
-the width to the site and the height to the row, so the aspect ratio is
+Die and core are the same rectangle, and the pins stand on its edge. The width
+is rounded to the site and the height to the row, so the aspect ratio is
 1.2496. The floorplan check holds utilization to 53% within 2 points and the
 aspect ratio to 1.25 within 0.01.
 
@@ -251,7 +251,7 @@ Margin could come from three places:
 - the leaf buffer and gate, 110 ps together, whose load the builder chose
   under its 40 ps skew bound.
 
-We tried the second, since it is also a departure from the plan. Each gate
+The second was tried, since it is also a departure from the plan. Each gate
 was put back on the SLVT cell of its size right after the tree was built,
 and the result judged at the tree stage before routing. The latest core
 arrival at the slow corner moved from 393.0 to 392.9 ps and the skew grew
@@ -262,7 +262,7 @@ the gates stay as the builder sized them. The SLVT share that the check
 judges counts them as they are. The other two would move the root and the
 tree's top levels, which would need the whole tree and its hold repair to be
 built and signed off again for a few picoseconds, and the 7.6 ps of margin
-holds in every mode at every corner, so we made no change there either.
+holds in every mode at every corner, so those two were left as built.
 
 Scan chains
 -----------
@@ -349,8 +349,8 @@ depart from the plan:
   wider than the plan's 30 um east band. line_tx holds a strip about 29 um
   wide along the east edge in the south, between pending bank 3 and the
   ln_tx pins.
-- Between the SRAM rows (46.6 to 156.3 um east, 42.0 to 108.4 um north) we
-  find 4,095 um2 of cells. The largest shares are pending_data (17.7%),
+- Between the SRAM rows (46.6 to 156.3 um east, 42.0 to 108.4 um north) lie
+  4,095 um2 of cells. The largest shares are pending_data (17.7%),
   status_recon (16.9%), client_tx0 (16.7%), the chain engine (15.5%) and
   line_rx (11.5%). status_recon sits under chain-state banks 2 and 3, between
   the chain engine (138 nets) and line_rx (46 nets), and not beside line_rx

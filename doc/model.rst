@@ -1,8 +1,8 @@
 Beryl-FCX protocol models
 =========================
 
-We model-check the chain-emulation protocol in Murphi before the chain engine
-and status reconciler are written. The message model checks the frames
+The chain-emulation protocol is model-checked in Murphi before the chain
+engine and status reconciler are written. The message model checks the frames
 exchanged by the host, the block, the line and the far end. The pipeline model
 checks the chain-state pipeline C0 to C3 cycle by cycle. Both are checked with
 Rumur, and ``make model`` runs them outside CI (``model/model.mk``, included
@@ -124,10 +124,10 @@ Variant                    Change                                       Error   
 ``no_bank_hold``           no bank-full hold at C0                      write buffer overflow                 422
 =========================  ===========================================  ====================================  =========
 
-While sizing the models we also ran the message model with a 2-bit epoch. It
-passes with 3 resets and fails with 4. A W-bit epoch therefore tolerates
-exactly 2^W - 1 resets within one status round trip. The 4-bit epoch and the
-limit of 15 in the specification agree.
+While the models were sized, the message model was also run with a 2-bit
+epoch. It passes with 3 resets and fails with 4. A W-bit epoch therefore
+tolerates exactly 2^W - 1 resets within one status round trip. The 4-bit
+epoch and the limit of 15 in the specification agree.
 
 Counterexamples and bench cases
 -------------------------------
@@ -142,7 +142,7 @@ Check lost in a line or fc_clk reset (``no_link_reset_sweep``).
    check. The same happens when a line reset drops the forwarded check in the
    line receive FIFO, and when an fc_clk reset drops the frame or a row-1
    local answer in the client FIFO. An acknowledged write that failed is then
-   never reported. We changed the model so that line and fc_clk resets clear
+   never reported. The model was changed so that line and fc_clk resets clear
    the table and sweep every word to a held status-lost check (sense 8'h40).
    The specification must follow.
    Cases ``line_reset_drops_kind2`` and ``fc_reset_drops_check`` of the
@@ -219,8 +219,8 @@ Decisions
   the same as the core reset with sense 8'h40. A narrower fix would mark the
   words whose check was sent by row 1 or 2 and re-arm only those. That needs
   a read-modify-write walk of all 1,024 words, and it still adds a check when
-  the original one had been delivered. We chose the sweep, which exists
-  already.
+  the original one had been delivered. The sweep was chosen, because it
+  exists already.
 - Checks set before a device's next command merge into one, with the newest
   sense byte. This is the specification's wording. "Presented exactly once"
   holds between resets. A reset can add a check but never removes one.
@@ -253,7 +253,7 @@ What the models leave out
   discard it as the status of an exchange that it has aborted. The model's
   host waits for such a status instead, so the case does not arise.
 - More than 6 verdicts in the pipeline model. With 8 verdicts it passes in
-  133 s, and we keep 6 so that both models stay well inside five minutes
+  133 s, and 6 are kept so that both models stay well inside five minutes
   on a loaded machine.
 - The receive framer's cycle count per word. The models take one event per
   frame boundary, so the receive fix of release 1.1, which saves a core

@@ -34,8 +34,8 @@ The GDS merge writes no dates, so a rebuild gives the same file.
 Checks
 ~~~~~~
 
-From a clean checkout of 9842036 we ran ``make signoff`` and then
-``signoff run signoff/beryl_fcx.toml --release`` (run ``release_1_0``):
+On a clean checkout of 9842036, run ``release_1_0`` ran ``make signoff`` and
+then ``signoff run signoff/beryl_fcx.toml --release``:
 
 - ``make signoff``: SIGNOFF PASS, 30 checks passed and four not applicable
   (frozen: nothing is frozen; antenna: the kit has no antenna rules; levels:

@@ -51,10 +51,10 @@ Worst hold, ideal clocks            +0.4 ps          -2.7 ps
 ==================================  ===============  ===============
 
 Gating saves 29,239 placed cells and 2,696 um2 of cells, 37% and 19%. That
-is more than the 18,551 multiplexers of the gated bits, and we have not
-broken the rest down. The core shrinks by 14.5 um in width. The ck_a slack
+is more than the 18,551 multiplexers of the gated bits, and the rest has not
+been broken down. The core shrinks by 14.5 um in width. The ck_a slack
 improves by 71 ps, since the enables leave the D paths and the wires of the
-smaller core are shorter. We keep clock gating on.
+smaller core are shorter. Clock gating stays on.
 
 The clock power saved was not measured: the timer runs on ideal clocks
 before the tree, and no activity from the testbench has been read yet. Each

@@ -1,10 +1,10 @@
 Clock switch on the final netlist
 =================================
 
-The clock-switch test on the RTL judges the mux's behavioural models. We ran
-it on the final routed netlist as well, from X, with the kit's cell models
-and the project's SRAM model (``make clock-switch-netlist``, commit b441e48,
-on the final layout of commit f4d454a, identical to that of
+The clock-switch test on the RTL judges the mux's behavioural models.
+``make clock-switch-netlist`` ran it on the final routed netlist as well,
+from X, with the kit's cell models and the project's SRAM model (commit
+b441e48, on the final layout of commit f4d454a, identical to that of
 ``final_signoff``). All four resets are asserted from time 0. The bench runs
 on ck_a, switches to ck_b and back, each switch with traffic quiesced, and
 checks traffic after each: register writes, read-backs, ID, STATUS, all 16
@@ -55,8 +55,9 @@ that alone:
    error: 16286.303 ns: the clock path shows no delays, though the run was to have the layout's
 
 Not covered: only one phase between ck_a and ck_b is tried (ck_b's edges
-235 ps into ck_a's low phase), only the slow corner's delays are in the
-target (the typical and fast corners were run once by hand and passed),
-timing checks are off, and 48 of the 14,458 core clock pins are watched.
+235 ps into ck_a's low phase), timing checks are off, and 48 of the 14,458
+core clock pins are watched. Only the slow corner's delays are covered by
+the make target. The typical and fast corners are not covered, since no make
+target runs them and no record gives their phases.
 The cells are simulated with the RVT models, with the delays of the real
 flavours from the SDF.

@@ -3,7 +3,7 @@ DRC coverage
 
 The sign-off's DRC deck checks a draw of 61 of the die's 304 windows of
 10 um on each run, favouring windows with more signal wire. Before the
-release we ran the drc check alone with nine further seeds, each into a
+release the drc check ran alone with nine further seeds, each into a
 folder of its own::
 
    signoff run signoff/beryl_fcx.toml --only drc --seed N -j 3 --out build/signoff_drc_seedN
@@ -59,6 +59,7 @@ in the south-west corner::
 
 The SRAMs are black boxes to the deck, so in those windows only the wires
 over the macros and the cells in their channels are checked. Each further
-seed added fewer new windows (seven for seed 9), so we stopped at nine.
+seed added fewer new windows (seven for seed 9), so the runs stopped at
+seed 9.
 The coverage script fails on a run that found markers
 (``make drc-coverage-selftest``).

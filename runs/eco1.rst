@@ -90,9 +90,9 @@ script has the same test, which was harmless there.
 Sign-off
 --------
 
-From a clean clone of commit 94b745b we ran ``make signoff`` and, beside it
-once the ECO's views existed, ``signoff run signoff/beryl_fcx_eco1.toml
---release`` (run ``release_1_1``):
+From a clean clone of commit 94b745b, run ``release_1_1`` ran ``make signoff``
+and, beside it once the ECO's views existed, ``signoff run
+signoff/beryl_fcx_eco1.toml --release``:
 
 ::
 
@@ -109,8 +109,8 @@ once the ECO's views existed, ``signoff run signoff/beryl_fcx_eco1.toml
 The three sign-off runs at once (two from make signoff and the release run)
 needed more than the machine's 47 GB, and the out-of-memory killer stopped
 the 1.0 configuration's run inside make signoff, so that make signoff
-exited 1. We ran ``signoff run signoff/beryl_fcx.toml`` again alone in the
-same checkout: SIGNOFF PASS, 30 passed (frozen, antenna, levels and faults
+exited 1. ``signoff run signoff/beryl_fcx.toml`` was then run again alone in
+the same checkout: SIGNOFF PASS, 30 passed (frozen, antenna, levels and faults
 not applicable), in 53 minutes. The ECO's layout checks passed (floorplan,
 clock trees, 21,907 flops on 16 chains, drop, scan shift, the three reset
 starts, the clock switch with and without delays, the hand-off SDC check).

@@ -2,10 +2,10 @@ Sizing: EXCH_DEPTH against the planned 50,000 cells
 ===================================================
 
 EXCH_DEPTH sets the number of entries of the exchange table in status_recon,
-between 16 and 48, and is the one lever on the size of the block. We built
-the RTL of commit 72300ff at 16, 32 and 48 with clock gating on, through scan
-flops and detailed placement, setting the parameter from make without
-touching the RTL:
+between 16 and 48, and is the one lever on the size of the block. ``make
+place`` built the RTL of commit 72300ff at 16, 32 and 48 with clock gating
+on, through scan flops and detailed placement, with the parameter set from
+make and the RTL untouched:
 
 ::
 

@@ -20,8 +20,8 @@ SLVT share               1.7%          5.6%
 
 Placement adds 636 port buffers, the scan flops (25% larger than the plain
 ones) and the buffers and sizes of repair. The count is 60% above the
-planned 50,000 and within the ceiling of 100,000. We hand the figure to the RTL
-owners, who set EXCH_DEPTH from it.
+planned 50,000 and within the ceiling of 100,000. EXCH_DEPTH in the RTL is set
+from this figure.
 
 Timing at placement
 -------------------

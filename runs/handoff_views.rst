@@ -5,8 +5,9 @@ The hand-off now writes a Liberty view for each mode at each corner, one
 session each, and a self-contained SDC for each mode. The SDC generator
 inlines the mode's constraint files word for word and replaces each call of
 the sign-off helper by the reference pin that the helper picks on the final
-layout with the slow, typical and fast parasitics loaded. We ran it on the
-final layout of commit f4d454a, identical to that of ``final_signoff``:
+layout with the slow, typical and fast parasitics loaded. The targets below ran
+it on the final layout of commit f4d454a, identical to that of
+``final_signoff``:
 
 ::
 

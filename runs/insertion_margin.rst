@@ -2,10 +2,10 @@ Insertion margin
 ================
 
 The core tree of the final layout reaches its latest sink in 342.4 ps at the
-slow corner, 7.6 ps inside the specification's 350 ps. We traced that path
-on the final layout of commit f4d454a, which the flow rebuilt identical to
-the layout of ``final_signoff`` (same DEF, netlist and GDS), with
-``make clock-path`` in gfc32 at the slow corner:
+slow corner, 7.6 ps inside the specification's 350 ps. ``make clock-path``
+traced that path in gfc32 at the slow corner on the final layout of commit
+f4d454a, which the flow rebuilt identical to the layout of ``final_signoff``
+(same DEF, netlist and GDS):
 
 ::
 
@@ -29,10 +29,10 @@ edge comes back 70 um north to this sink.
 
 The path also shows that the tree builder gave the unit clock gates other
 flavours. All 1,362 unit gates leave placement as SLVT ICGx2, and after the tree
-627 are LVT and 6 RVT, against the plan's SLVT clock path. We put every gate
-back on the SLVT cell of its size right after the tree was built (trial
-folder ``flow_exp7``) and judged the result after the repair that follows
-the tree, with estimated wires, at the slow corner:
+627 are LVT and 6 RVT, against the plan's SLVT clock path. A trial build
+(folder ``flow_exp7``) put every gate back on the SLVT cell of its size right
+after the tree was built, and the result was judged after the repair that
+follows the tree, with estimated wires, at the slow corner:
 
 ====================================  ==========  ==========
 Figure (gfc32, slow corner)           As built    SLVT gates

@@ -1,8 +1,8 @@
 Layout closure round
 ====================
 
-The first whole sign-off left seven checks open. We ran it again at the start
-of this round on the committed flow and the RTL of beb1b75, and it gave the
+The first whole sign-off left seven checks open. A second whole run at the
+start of this round, on the committed flow and the RTL of beb1b75, gave the
 same picture: SIGNOFF OPEN with 22 checks passed and crossings, electrical,
 clocks, ir, drc, mutants and record open. This record covers the trial
 layouts that closed them, each built with ``make BUILD=build/flow_expN gds

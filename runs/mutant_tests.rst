@@ -2,8 +2,8 @@ Tests for the surviving mutants
 ===============================
 
 The whole sign-off run ``final_signoff`` left three mutants alive, each
-explained as unobservable at the ports. We added a test or an assertion for
-each (commit d63d8b9) and ran the sign-off's function checks again:
+explained as unobservable at the ports. Commit d63d8b9 adds a test or an
+assertion for each, and the sign-off's function checks ran again:
 
 ::
 
@@ -55,9 +55,10 @@ eight words:
    note: beryl_fcx_tb.dut.u_client_tx0.u_answer_check: 343953 cycles checked, at most 8 answer words seen with the push
 
 Each new test was seen to fail on a scratch copy of the RTL with its mutant
-applied by hand (95, and a read two cycles early, fail ``directed``; 1 in
-both forms that the netlist can take fails ``directed``), and the bound check
-fired on a copy whose read pointer reaches the core 1,000 cycles late.
+edited into the source (95, and a read two cycles early, fail ``directed``; 1
+in both forms that the netlist can take fails ``directed``), and the bound
+check fired on a copy whose read pointer reaches the core 1,000 cycles late.
+No make target repeats these edits.
 
 The burst found a fault of the frozen RTL. With 24 or more cut frames a port
 on both ports, the client receive FIFO overflows (the RTL's own assertion at

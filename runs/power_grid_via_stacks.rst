@@ -2,9 +2,9 @@ Power grid: rails to M9 through M7
 ==================================
 
 The plan puts the supply on M1 and M2 rails and on M8 and M9 straps, with the
-block pins on M9. We first joined the M2 rails straight to the M9 straps by via
-stacks, on the floorplan of the full RTL (200.178 x 160.110 um), with straps
-1.6 um wide at a 20 um pitch on both layers.
+block pins on M9. The first grid joined the M2 rails straight to the M9 straps
+by via stacks, on the floorplan of the full RTL (200.178 x 160.110 um), with
+straps 1.6 um wide at a 20 um pitch on both layers.
 
 What failed
 -----------

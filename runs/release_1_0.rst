@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-From a clean clone of commit 9842036, with build/ a fresh folder, we ran the
-release's two commands in turn:
+From a clean clone of commit 9842036, with build/ a fresh folder, the
+release's two commands ran in turn:
 
 ::
 

@@ -4,8 +4,8 @@ Placement of the RTL fixes
 Commit 115fbdd brings the fixes to link-up, credit, overrun handling and
 timing. For timing it registers the selected word ahead of the rx_frame CRC
 update, so the CRC step starts from a flop, and starts the iu_decode pace
-counter, the chain engine's C0 bank hold and its C3 match from flops. We ran
-the whole flow on it with clock gating on and EXCH_DEPTH 32:
+counter, the chain engine's C0 bank hold and its C3 match from flops. The
+whole flow ran on it with clock gating on and EXCH_DEPTH 32:
 
 ::
 
@@ -85,8 +85,9 @@ SLVT share, placed                  6.2%          5.2%
 Overflow after global placement     0.0995        0.0985
 ==================================  ============  ============
 
-We also placed 115fbdd at EXCH_DEPTH 16 (48,985 cells) and 48 (51,081
-cells). 32 remains the nearest to the planned 50,000 (``exch_depth.rst``).
+Commit 115fbdd was also placed at EXCH_DEPTH 16 (48,985 cells) and 48
+(51,081 cells). 32 remains the nearest to the planned 50,000
+(``exch_depth.rst``).
 
 Picture
 -------

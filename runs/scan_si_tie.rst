@@ -6,12 +6,12 @@ swapped for the SDFHx flop of the same drive and flavour, with SE on scan_en.
 The chains are stitched by location after global placement, so until then SI
 needs some connection.
 
-What we tried first
--------------------
+What was tried first
+--------------------
 
-We tied every SI to one TIELO cell. Repair then put 21,090 buffers behind the
-tie cell to meet the fan-out and slew limits of that one net (the lines are
-kept under ``tools/``).
+The first scan swap tied every SI to one TIELO cell. Repair then put 21,090
+buffers behind the tie cell to meet the fan-out and slew limits of that one
+net (the lines are kept under ``tools/``).
 
 ==========================  ======================  ======================
 Figure                      SI on one tie-low net   SI on the flop's own D
