@@ -190,9 +190,41 @@ which the client holds a credit as used. With the line flowing, the R_RDY
 for the next frame is sent about 30 words into the current one, so a client
 can send maximum frames back to back. Every frame that is dropped (bad,
 truncated, or lost in a reset) returns its credit. A credit counts as held
-by the client from the moment its R_RDY has left the port. A client that
-sends a frame without a credit breaks the protocol. Such a frame is dropped without
+by the client from the moment its R_RDY has left the port. A frame uses a
+credit when the port samples its SOF on a later rising edge of fc_clk than
+the edge that put that credit's R_RDY on the transmit wire. An SOF sampled on
+that edge or earlier was sent without it. A client that sends a frame
+without a credit breaks the protocol. Such a frame is dropped without
 changing any state, and RX_OVERRUN counts it.
+
+The credit is decided on fc_clk at the port, where the R_RDY's launch and
+the SOF are seen in one clock domain. The port marks each SOF as credited or
+not before it enters the client FIFO, and the mark crosses into the core with
+the SOF itself, so the verdict cannot depend on the phase of a synchronizer
+or on how many words wait in the FIFO. The core only counts grants. It grants
+a new credit after the credited SOF of the previous one has reached it, so
+the client never holds more than one. Up to release 1.1 the credit was
+decided in the core when the SOF reached the head of the FIFO, and a frame
+that reached the port up to four words before the R_RDY left could take it.
+
+============  ==============================================================
+Reset alone   Effect on the receive credit
+============  ==============================================================
+link reset    The link goes down, the frame in progress is cut and counted
+              as truncated, and an R_RDY not yet sent is dropped. When the
+              link is up again the client holds one credit.
+fc_clk        The port and the core both drop the credit. SOFs that arrive
+              after the reset ends and before the link is up again are
+              counted in RX_DROPPED. The client then holds one credit.
+core          Also resets the port's fc_clk logic, so the link goes down at
+              once and stays down through the sweep. SOFs that arrive after
+              the reset ends and before the link is up again are counted in
+              RX_DROPPED. The client then holds one credit.
+line          The link stays up. A credited frame that arrives until the
+              sweep has finished is dropped and counted, and its credit is
+              returned by a new R_RDY.
+reg           No effect.
+============  ==============================================================
 
 The receive path keeps up with one word per fc_clk cycle on both ports at
 once, at either rate, whatever the words are. The core takes one word a core

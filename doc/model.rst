@@ -259,3 +259,6 @@ What the models leave out
   frame boundary, so the receive fix of release 1.1, which saves a core
   cycle on frames the block does not keep, changes neither model. The
   bench's cut-frame cases cover that rate instead.
+- Receive credit. Neither model holds credit state, so the credit decision
+  that release 1.2 moves to the port changes neither model. The bench's
+  credit cases cover it.

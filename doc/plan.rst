@@ -221,6 +221,8 @@ core to line             Gray FIFO        line_tx
 line to core, per port   Gray FIFO        line_rx
 register access          four-phase       reg_port
 R_RDY requests to fc     toggle, spaced   client_tx
+R_RDY sent, to core      toggle           client_tx
+receive credit verdict   with its SOF     client_rx, from release 1.2
 hold and its grant       sync_2ff level   iu_decode, client_tx
 link up, sweep busy      sync_2ff level   client_tx, chain_engine
 TX_CREDIT                static           client_tx, loaded at link up only
