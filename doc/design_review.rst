@@ -274,3 +274,61 @@ proposal:
        still not met exactly, in 1.0 and 1.1 alike, which stays open.
      - ``make eco1-bench-credit``, a listed failing run (credit taken by a
        frame that reached the port up to four words before the R_RDY left)
+
+Receive credit of release 1.2
+-----------------------------
+
+The change of release 1.2 (eco/eco2_rtl.patch) decides the receive credit
+on fc_clk at the port and carries the verdict into the core with the SOF.
+Before the patch was written, the proposed change had an independent review
+against the specification and the plan. The review worked an SOF at every
+fc_clk offset from six before to six after the edge that puts the R_RDY on
+the wire, both ports at once, 16GFC, a link reset, an fc_clk reset alone
+and a core reset alone in mid-frame with an access in the first cycle after
+each, a frame without credit right after a credited one, and the response
+bound of 16 core and 8 fc_clk cycles. It found no functional fault in the
+change. Since both rates have a core to fc_clk ratio of 2.5 and the
+decision uses no synchronizer, every count holds at both rates and at any
+phase. The rule that the specification now states (an SOF sampled on a
+later edge than the R_RDY's launch uses the credit) was confirmed. Its
+findings on the proposal:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A credited SOF followed at once by LR. The link goes down on fc_clk
+       and the core clears its credit before the SOF's event reaches the
+       writer, so the proposed assertion that a credited SOF always finds
+       its grant fires on legal traffic, in half of the clock phases or more.
+       The frame itself is handled right: kept, cut by the LR and counted as
+       truncated.
+     - medium
+     - The assertion holds only while the link stays up, and the credit
+       comment in pending_data says that such a frame is kept and leaves the
+       credit clear.
+     - The guarded assertion in every bench run, and case ``credit_resets``
+       (a client LR in mid-frame on both ports, both rates): pass. The LR
+       right behind a credited SOF is driven only by ``make eco2-bench-lr``,
+       a listed failing run: frames, counters and assertions come out as
+       specified there, but the client model's first frame after that link
+       reset starts late
+   * - F2
+     - The proposal described a core reset alone as leaving the link up
+       through the sweep. The core reset also resets the port's fc_clk
+       logic, so the link goes down at once and no credited SOF can arrive
+       during the sweep. The case that the proposal described is the line
+       reset's.
+     - low
+     - The specification's table of resets and the credit states each
+       reset's effect separately.
+     - case ``credit_resets`` of runs ``stall`` and ``gfc16`` (core reset
+       alone and fc_clk reset alone in mid-frame on both ports, the first
+       frame in the first cycle after the link is up, a register read in
+       the first reg_clk cycle after each reset): pass
