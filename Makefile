@@ -15,6 +15,7 @@ include tools/tools.mk
 include model/model.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_BASE = flow/platform.tcl flow/setup.tcl flow/checks.tcl
@@ -274,28 +275,49 @@ layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest clock-report
 	@echo "the layout checks fail on the bad cases, as they must"
 
 # SIGN-OFF
-# Every stage from the RTL to 1.0's GDS and hand-off views, the ECO on that layout with its own views, then the
-# whole sign-off of both configurations side by side, seven threads each, and the project's own checks on both
-# layouts. The checks run whatever the verdicts, and the target fails if any verdict or check does. RECORD=1
-# renews the figures of both in runs/signoff.csv.
+# make signoff judges the current release, 1.2: every stage from the RTL to 1.0's and 1.1's layouts, which are
+# the starts of the ECOs, the second ECO on 1.1's layout with its hand-off views, the sign-off of that layout and
+# the project's own checks on it. signoff-1.1 and signoff-1.0 judge the earlier releases in the same way. The
+# checks run whatever the verdict, and a target fails if the verdict or a check does. RECORD=1 renews the
+# release's figures in runs/signoff.csv. The README gives the peak memory of one sign-off run and of two side by
+# side, which bounds how many may run at once.
 RECORD ?=
+SIGNOFF_THREADS ?= 7
 ECO_HANDOFF ?= build/eco1_handoff
 ECO_SIGNOFF ?= build/signoff_eco1
 
-signoff: handoff
+.PHONY: signoff-1.0 signoff-1.1
+signoff:
+	$(MAKE) eco2 eco2-src
+	$(MAKE) eco2-handoff
+	@mkdir -p $(ECO2_BUILD)
+	signoff run signoff/beryl_fcx_eco2.toml -j $(SIGNOFF_THREADS) -D base=$(ECO_BUILD) -D flow=$(ECO2_BUILD) \
+		-D handoff=$(ECO2_HANDOFF) $(if $(RECORD),--record) --out $(ECO2_SIGNOFF) > $(ECO2_BUILD)/signoff.log 2>&1; \
+	verdict=$$?; cat $(ECO2_BUILD)/signoff.log; \
+	$(MAKE) layout-checks-selftest; selftests=$$?; \
+	$(MAKE) eco2-layout-checks; checks=$$?; \
+	tail -1 $(ECO2_BUILD)/signoff.log; \
+	exit $$(( verdict || selftests || checks ))
+
+signoff-1.1:
 	$(MAKE) eco1 eco1-src
 	$(MAKE) eco1-handoff
-	@mkdir -p $(BUILD) $(ECO_BUILD)
-	signoff run signoff/beryl_fcx.toml -j 7 -D flow=$(BUILD) -D handoff=$(HANDOFF) $(if $(RECORD),--record) \
-		--out $(SIGNOFF_FULL) > $(BUILD)/signoff.log 2>&1 & base=$$!; \
-	signoff run signoff/beryl_fcx_eco1.toml -j 7 -D base=$(BUILD) -D flow=$(ECO_BUILD) -D handoff=$(ECO_HANDOFF) \
-		$(if $(RECORD),--record) --out $(ECO_SIGNOFF) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
-	wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; \
-	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log; \
+	@mkdir -p $(ECO_BUILD)
+	signoff run signoff/beryl_fcx_eco1.toml -j $(SIGNOFF_THREADS) -D base=$(BUILD) -D flow=$(ECO_BUILD) \
+		-D handoff=$(ECO_HANDOFF) $(if $(RECORD),--record) --out $(ECO_SIGNOFF) > $(ECO_BUILD)/signoff.log 2>&1; \
+	verdict=$$?; cat $(ECO_BUILD)/signoff.log; \
+	$(MAKE) eco1-layout-checks; checks=$$?; \
+	tail -1 $(ECO_BUILD)/signoff.log; \
+	exit $$(( verdict || checks ))
+
+signoff-1.0: handoff
+	@mkdir -p $(BUILD)
+	signoff run signoff/beryl_fcx.toml -j $(SIGNOFF_THREADS) -D flow=$(BUILD) -D handoff=$(HANDOFF) \
+		$(if $(RECORD),--record) --out $(SIGNOFF_FULL) > $(BUILD)/signoff.log 2>&1; \
+	verdict=$$?; cat $(BUILD)/signoff.log; \
 	$(MAKE) layout-checks layout-checks-selftest handoff-sdc-check; checks=$$?; \
-	$(MAKE) eco1-layout-checks; eco_checks=$$?; \
-	tail -1 $(BUILD)/signoff.log; tail -1 $(ECO_BUILD)/signoff.log; \
-	exit $$(( verdict || eco_verdict || checks || eco_checks ))
+	tail -1 $(BUILD)/signoff.log; \
+	exit $$(( verdict || checks ))
 
 # The ECO's hand-off views and layout checks, on the ECO's folder, which make eco1 has set up so that the main
 # flow's targets read its final layout and build nothing of 1.0 again.
@@ -392,17 +414,20 @@ clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
 # CONTINUOUS INTEGRATION
-# The testbench with its coverage and mutants, on the RTL and on the patched copy of the ECO, the bench runs in
+# The testbench with its coverage and mutants, on the RTL and on the patched copies of both ECOs, the bench runs in
 # the simulator with the internal check that backs a surviving mutant, and the clock-switch test, then the flow
 # through placement with its checks.
 include tests/bench.mk
 include tests/netlist.mk
 include tests/eco1.mk
+include tests/eco2.mk
 
 .PHONY: ci
 ci:
 	signoff run signoff/beryl_fcx.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 	$(MAKE) eco1-src
 	signoff run signoff/beryl_fcx_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco1_function
+	$(MAKE) eco2-src
+	signoff run signoff/beryl_fcx_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco2_function
 	$(MAKE) bench-sim clock-switch clock-switch-selftest
 	$(MAKE) ci-flow
