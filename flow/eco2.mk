@@ -40,7 +40,7 @@ eco2-synth: $(ECO2_BUILD)/src/files
 # CHANGED CONES
 # The endpoints whose cones changed between 1.1's netlist and the new one, the new registers, the plan of edits
 # on 1.1's final netlist, and the spare cells weighed against the change.
-$(ECO2_BUILD)/cones.inputs: FORCE | eco2-synth
+$(ECO2_BUILD)/cones.inputs: FORCE | eco2-synth $(ECO_BUILD)/eco1_adopted
 	$(call checksums,$(ECO2_BASE)/synth/synth.v $(ECO2_BUILD)/synth/synth.v $(ECO2_BASE)/final.v flow/eco2_cones.py)
 
 $(ECO2_BUILD)/eco2_plan.tcl: $(ECO2_BUILD)/cones.inputs
@@ -50,8 +50,8 @@ $(ECO2_BUILD)/eco2_plan.tcl: $(ECO2_BUILD)/cones.inputs
 	@grep -e "^registers" -e "^endpoints" -e "^changed" -e "^register:" -e "^spares" -e "^plan" $(ECO2_BUILD)/cones.log
 
 # START
-# 1.1's final layout, with its DEF for the report.
-$(ECO2_BUILD)/start.inputs: FORCE
+# 1.1's final layout, with its DEF for the report. The first ECO's stage is made first where it is out of date.
+$(ECO2_BUILD)/start.inputs: FORCE | $(ECO_BUILD)/eco1_adopted
 	$(call checksums,$(ECO2_BASE)/final.odb $(ECO2_BASE)/final.def)
 
 $(ECO2_BUILD)/start.odb: $(ECO2_BUILD)/start.inputs
