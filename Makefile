@@ -288,6 +288,7 @@ ECO_SIGNOFF ?= build/signoff_eco1
 
 .PHONY: signoff-1.0 signoff-1.1
 signoff:
+	$(MAKE) final
 	$(MAKE) eco2 eco2-src
 	$(MAKE) eco2-handoff
 	@mkdir -p $(ECO2_BUILD)
@@ -300,6 +301,7 @@ signoff:
 	exit $$(( verdict || selftests || checks ))
 
 signoff-1.1:
+	$(MAKE) final
 	$(MAKE) eco1 eco1-src
 	$(MAKE) eco1-handoff
 	@mkdir -p $(ECO_BUILD)
