@@ -37,3 +37,22 @@ beryl_fcx_eco1,setup_slack_ns,0.108862
 beryl_fcx_eco1,synth_cells,45924
 beryl_fcx_eco1,timed_endpoints,138198
 beryl_fcx_eco1,wire_length_um,390069
+beryl_fcx_eco2,bench_both_rx_words_per_kcycle,785
+beryl_fcx_eco2,bench_both_tx_words_per_kcycle,785
+beryl_fcx_eco2,bench_port1_tx_words_per_kcycle_flowing,394
+beryl_fcx_eco2,bench_port1_tx_words_per_kcycle_port0_stalled,394
+beryl_fcx_eco2,bench_rx_words_per_kcycle,788
+beryl_fcx_eco2,bench_tx_words_per_kcycle,783
+beryl_fcx_eco2,cell_area_um2,12244.3
+beryl_fcx_eco2,core_area_um2,28261.3
+beryl_fcx_eco2,die_area_um2,28261.3
+beryl_fcx_eco2,excepted_endpoints,6672
+beryl_fcx_eco2,exceptions,22
+beryl_fcx_eco2,hold_slack_ns,0.009533
+beryl_fcx_eco2,max_delays_ns,0.941
+beryl_fcx_eco2,period_ns,0.941
+beryl_fcx_eco2,power_mw,63.6419
+beryl_fcx_eco2,setup_slack_ns,0.071681
+beryl_fcx_eco2,synth_cells,46014
+beryl_fcx_eco2,timed_endpoints,138228
+beryl_fcx_eco2,wire_length_um,396172
