@@ -459,3 +459,7 @@ u_rx_frame    (66.84, 54.31)    (66.04, 53.46) to (67.77, 55.35)
 ============  ================  ==================================
 
 The figures are those of the ECO's report (spares.rpt in its build folder).
+Release 1.2 uses none of these spares. Its change needs gate kinds that no
+cluster holds, many more gates than the clusters have, and two fc_clk flops
+in each client_rx cluster, whose spare flop hangs on a core clock leaf, so
+it was made as an all-layer ECO and the bank stays as 1.1 left it.

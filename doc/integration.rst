@@ -248,17 +248,20 @@ estimates:
 Views
 -----
 
-Release 1.1 is the current release. Its views come from the ECO's layout:
-``make eco1-handoff`` writes them into build/eco1_handoff/, and
-``make eco1-views`` copies the abstract, the timing views and the
-constraints into views/eco1/, where they are committed. The ports, pins and
-outline are those of 1.0, so the abstract differs from 1.0's only inside
-the block. Release 1.0's views stay in views/, where ``make handoff`` and
+Release 1.2 is the current release. Its views come from the second ECO's
+layout: ``make eco2-handoff`` writes them into build/eco2_handoff/, and
+``make eco2-views`` copies the abstract, the timing views and the
+constraints into views/eco2/, where they are committed. Release 1.1's views
+are in views/eco1/ (``make eco1-handoff``, ``make eco1-views``). The ports,
+pins and outline are those of 1.0, so the abstracts differ from 1.0's only
+inside the block. Release 1.0's views stay in views/, where ``make handoff`` and
 ``make views`` rebuild them from the frozen RTL, and the table below names
-those paths. The netlist, the GDS and the SPEF are not committed. ``make signoff`` rebuilds everything
-from the RTL and runs the whole sign-off, which proves the committed views
-equal to a fresh build. MODE is gfc32, gfc16 or shift, and CORNER is slow,
-typical or fast.
+those paths. The netlist, the GDS and the SPEF are not committed. The
+sign-off targets rebuild everything from the RTL and run the whole
+sign-off, which proves the committed views equal to a fresh build
+(``make signoff`` for 1.2, ``make signoff-1.1`` and ``make signoff-1.0``
+for the earlier releases). MODE is gfc32, gfc16 or shift, and CORNER is
+slow, typical or fast.
 
 ======================  ===================================  ===================
 View                    File                                 Target

@@ -124,7 +124,7 @@ available to run it again.
 Release 1.1
 -----------
 
-Release 1.1 is commit 94b745b (tag ``v1.1``) and is the current release.
+Release 1.1 is commit 94b745b (tag ``v1.1``).
 It fixes the receive overrun of 1.0 as an ECO on 1.0's routed layout: the
 RTL and test changes are patches in eco/, applied to copies in the build
 folder, so rtl/ and the 1.0 scripts stay as they were and ``make`` still
@@ -148,4 +148,55 @@ beside it, and passed when run again alone. CI (``.ci/run``) passed on
 Open in 1.1: the credit attribution near an R_RDY (``make
 eco1-bench-credit`` fails), mutant 1 backed only by a bound check, and the
 weaknesses of 1.0 other than the overrun.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit d589671 (tag ``v1.2``) and is the current release.
+It keeps the design and scripts of 26f7644 and adds the recorded sign-off
+figures.
+It decides the receive credit at the port, on fc_clk, where the R_RDY's
+launch and the SOF are seen in one clock domain, so a frame that reached
+the port before its R_RDY left can no longer take the credit. The change is
+a second ECO on 1.1's routed layout: eco/eco2_rtl.patch and
+eco/eco2_tb.patch apply on top of 1.1's patches, and rtl/, the 1.0 scripts
+and the 1.1 patches stay as they were, so ``make`` still rebuilds 1.0 and
+1.1. The change did not fit 1.1's spare cells, so the ECO is an all-layer
+one: it adds 671 cells and 5 scan flops, removes 316 gates, and moves or
+resizes no 1.1 cell (runs/eco2.rst). Its views are in views/eco2/.
+
+The GDS that ``make eco2-handoff`` writes has the SHA-256
+
+::
+
+   3c4c41e106233021f0a0998bcedeff657f5bb5fdeb45a369c215ef57b51b9b12  beryl_fcx.gds
+
+The same rebuild gave 1.1's GDS the SHA-256 of the 1.1 section above.
+
+===========================  ===========  ===========
+Figure                       1.1          1.2
+===========================  ===========  ===========
+Setup, worst                 +108.9 ps    +71.7 ps
+Hold, worst                  +9.5 ps      +9.5 ps
+Static drop VDD, VSS         1.46, 1.08%  1.46, 1.08%
+Power in the workload        63.6 mW      63.6 mW
+Cells in the final layout    56,850       57,210
+Cell area                    12,203.4     12,244.3 um2
+Synthesized cells            45,924       46,014
+Mutants caught               28 of 30,    28 of 30,
+                             20 of 20     20 of 20
+===========================  ===========  ===========
+
+The 1.1 figures are those of 1.1's release run (``release_1_1``) and the
+1.2 figures those of ``make signoff RECORD=1`` from a clean checkout of
+26f7644 (``release_1_2``). From that checkout ``make signoff`` passed in one
+go in 1 h 48 min, with SIGNOFF PASS for beryl_fcx_eco2 and every layout
+check passed. ``signoff run signoff/beryl_fcx_eco2.toml --release`` failed
+there only in its record check, since the figures were not yet committed,
+and d589671 commits them for the release run on the same build.
+
+Open in 1.2: the client's LR right behind a credited SOF
+(``make eco2-bench-lr`` fails in the bench's client model), the two
+surviving mutants, and the weaknesses of 1.0 other than the overrun and
+the credit.
 

@@ -55,6 +55,9 @@ Records
   of the release commit.
 - ``eco1.rst``: the receive overrun fix as an ECO on the 1.0 layout, with
   spare cells, and the sign-off of release 1.1.
+- ``eco2.rst``: the receive credit decided at the port, as a second ECO on
+  the 1.1 layout, with the count against the spare cells, the layout
+  picture, the worst paths and the sign-off of release 1.2.
 - ``gate_level_time.rst``: the gate-level run that timed out on a slower
   machine, the split of the directed test, and the wall time of every
   gate-level run in a whole sign-off.
