@@ -193,7 +193,9 @@ The 1.1 figures are those of 1.1's release run (``release_1_1``) and the
 go in 1 h 48 min, with SIGNOFF PASS for beryl_fcx_eco2 and every layout
 check passed. ``signoff run signoff/beryl_fcx_eco2.toml --release`` failed
 there only in its record check, since the figures were not yet committed,
-and d589671 commits them for the release run on the same build.
+and on d589671, which commits them, it gave SIGNOFF PASS on the same
+build (31 passed; antenna, levels and faults not applicable). CI
+(``.ci/run``) passed on d589671 in 1,279 s.
 
 Open in 1.2: the client's LR right behind a credited SOF
 (``make eco2-bench-lr`` fails in the bench's client model), the two

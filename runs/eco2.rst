@@ -202,7 +202,7 @@ below:
    SIGNOFF PASS beryl_fcx_eco2: 29 passed; not applicable: lock, antenna, levels, faults, record
    --release on 26f7644:  SIGNOFF FAIL beryl_fcx_eco2 (not signed off): 30 passed; failed: record;
                           not applicable: antenna, levels, faults
-   --release on d589671:  see below
+   --release on d589671:  SIGNOFF PASS beryl_fcx_eco2: 31 passed; not applicable: antenna, levels, faults
 
 The lock was not applicable in the make signoff checkout only because that
 clone lay outside the project's usual place, and the release run compared
