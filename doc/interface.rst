@@ -276,6 +276,18 @@ least 16 fc_clk cycles, and then with LRR until the client sends IDLE. The
 transmit credit is then loaded from TX_CREDIT and the client holds one
 receive credit. Frames queued on that port stay queued.
 
+The answer is timed from the rising edge of fc_clk that samples the first
+LR, or from the edge that launches the EOF of the frame that the port is
+still sending. No SOF or R_RDY leaves after the edge that samples the LR.
+When the queue has room by the end of the 16 cycles, the first LRR is
+launched on the 18th edge after that edge, behind 17 IDLE words, at either
+rate. Otherwise it follows once the line has drained the queue. The link is
+up from the edge after the one that samples the client's first IDLE, so an
+SOF sampled on that edge takes the client's new credit.
+
+A frame that the LR cuts is counted in RX_TRUNCATED, or in RX_OVERRUN when it
+was sent without credit. This holds for an SOF with the LR right behind it.
+
 Line port
 ---------
 
