@@ -275,12 +275,14 @@ layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest clock-report
 	@echo "the layout checks fail on the bad cases, as they must"
 
 # SIGN-OFF
-# make signoff judges the current release, 1.2: every stage from the RTL to 1.0's and 1.1's layouts, which are
-# the starts of the ECOs, the second ECO on 1.1's layout with its hand-off views, the sign-off of that layout and
-# the project's own checks on it. signoff-1.1 and signoff-1.0 judge the earlier releases in the same way. The
-# checks run whatever the verdict, and a target fails if the verdict or a check does. RECORD=1 renews the
-# release's figures in runs/signoff.csv. The README gives the peak memory of one sign-off run and of two side by
-# side, which bounds how many may run at once.
+# make signoff judges the current release, 1.2.1: every stage from the RTL to 1.0's and 1.1's layouts, which are
+# the starts of the ECOs, the second ECO on 1.1's layout with its hand-off views, the sign-off of that layout with
+# the bench of 1.2.1, and the project's own checks on it. 1.2.1 keeps 1.2's layout and changes only the bench.
+# signoff-1.1 and signoff-1.0 judge the earlier releases in the same way. The checks run whatever the verdict, and
+# a target fails if the verdict or a check does. RECORD=1 renews the release's figures in runs/signoff.csv. The
+# README gives the peak memory of one sign-off run and of two side by side, which bounds how many may run at once.
+# signoff/beryl_fcx_eco3.limits.toml holds the limits of the block's next layout change, which no configuration
+# includes yet.
 RECORD ?=
 SIGNOFF_THREADS ?= 7
 ECO_HANDOFF ?= build/eco1_handoff
@@ -416,9 +418,9 @@ clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
 # CONTINUOUS INTEGRATION
-# The testbench with its coverage and mutants, on the RTL and on the patched copies of both ECOs, the bench runs in
-# the simulator with the internal check that backs a surviving mutant, and the clock-switch test, then the flow
-# through placement with its checks.
+# The testbench with its coverage and mutants, on the RTL and on the patched copies of both ECOs, the bad inputs
+# of the link-reset checks, the bench runs in the simulator with the internal check that backs a surviving mutant,
+# and the clock-switch test, then the flow through placement with its checks.
 include tests/bench.mk
 include tests/netlist.mk
 include tests/eco1.mk
@@ -431,5 +433,6 @@ ci:
 	signoff run signoff/beryl_fcx_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco1_function
 	$(MAKE) eco2-src
 	signoff run signoff/beryl_fcx_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco2_function
+	$(MAKE) eco2-bench-faults
 	$(MAKE) bench-sim clock-switch clock-switch-selftest
 	$(MAKE) ci-flow
