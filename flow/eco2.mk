@@ -143,6 +143,23 @@ eco2-timing: $(ECO2_BUILD)/eco2_adopted
 		cat $(ECO2_BUILD)/eco2_paths_$$mode.txt >> $(ECO2_BUILD)/eco2_paths.txt; \
 	done
 
+# TIMING ON THE SIGN-OFF'S PARASITICS
+# The worst gfc32 setup path at the slow corner alone, once on the router's own extraction and once on the SPEF
+# that the sign-off extracted from the same layout, and the two extractions' net capacitance side by side. It reads
+# the SPEF of the last make signoff.
+ECO2_SIGNOFF_SPEF = $(ECO2_SIGNOFF)/parasitics/SS.spef
+
+.PHONY: eco2-timing-spef
+eco2-timing-spef: $(ECO2_BUILD)/eco2_adopted
+	@test -f $(ECO2_SIGNOFF_SPEF) || { echo "no sign-off SPEF at $(ECO2_SIGNOFF_SPEF): run make signoff first"; exit 1; }
+	@for spef in "" $(ECO2_SIGNOFF_SPEF); do \
+		log=$(ECO2_BUILD)/spef_timing_$$(basename "$${spef:-router}" .spef).log; \
+		$(LAYOUT_ENV) $(ECO2_LAYOUT_ENV) SDC=constraints/gfc32.sdc MODE=gfc32 CORNER=slow SPEF="$$spef" \
+			$(LAYOUT) flow/spef_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep "^timing:" $$log || { tail -20 $$log; exit 1; }; \
+	done
+	python3 flow/spef_caps.py $(ECO2_BUILD)/router_slow.spef $(ECO2_SIGNOFF_SPEF)
+
 # PROOF
 # The ECO's final netlist against the patched RTL, guided by the stages and hints of the ECO's own synthesis.
 eco2-equivalence: $(ECO2_BUILD)/eco2_adopted
