@@ -313,12 +313,13 @@ findings on the proposal:
      - The assertion holds only while the link stays up, and the credit
        comment in pending_data says that such a frame is kept and leaves the
        credit clear.
-     - The guarded assertion in every bench run, and case ``credit_resets``
-       (a client LR in mid-frame on both ports, both rates): pass. The LR
-       right behind a credited SOF is driven only by ``make eco2-bench-lr``,
-       a listed failing run: frames, counters and assertions come out as
-       specified there, but the client model's first frame after that link
-       reset starts late
+     - The guarded assertion in every bench run, case ``credit_resets``
+       (a client LR in mid-frame on both ports, both rates) and, from
+       release 1.2.1, case ``lr_after_sof`` (the LR at words 0 to 3 behind
+       a credited and an uncredited SOF, each port and both, both rates):
+       pass. Up to 1.2 the bench's client model never sent an LR right
+       behind an SOF, which made ``make eco2-bench-lr`` fail
+       (runs/release_1_2_1.rst)
    * - F2
      - The proposal described a core reset alone as leaving the link up
        through the sweep. The core reset also resets the port's fc_clk

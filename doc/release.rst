@@ -152,7 +152,7 @@ weaknesses of 1.0 other than the overrun.
 Release 1.2
 -----------
 
-Release 1.2 is commit d589671 (tag ``v1.2``) and is the current release.
+Release 1.2 is commit d589671 (tag ``v1.2``).
 It keeps the design and scripts of 26f7644 and adds the recorded sign-off
 figures.
 It decides the receive credit at the port, on fc_clk, where the R_RDY's
@@ -202,3 +202,32 @@ Open in 1.2: the client's LR right behind a credited SOF
 surviving mutants, and the weaknesses of 1.0 other than the overrun and
 the credit.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 (tag ``v1.2.1``) is the current release. It corrects the testbench and keeps 1.2's RTL, scripts, layout,
+views and GDS. 1.2's one failing run, ``make eco2-bench-lr`` (the client's
+LR on the word right behind a credited SOF), failed because the bench's
+client model never sent an LR right behind an SOF. The block answered as
+specified (runs/release_1_2_1.rst). eco/eco2_1_tb.patch applies after the
+two ECO bench patches: it corrects the model, checks the block's answer to
+every client LR against the specification's bound, and adds case
+``lr_after_sof`` to the runs ``stall`` and ``gfc16``. The specification now
+times the answer to an LR and states how a frame cut by LR is counted.
+
+The GDS that ``make eco2-handoff`` writes is that of 1.2:
+
+::
+
+   3c4c41e106233021f0a0998bcedeff657f5bb5fdeb45a369c215ef57b51b9b12  beryl_fcx.gds
+
+Every figure of the sign-off equals 1.2's (setup +71.7 ps, hold +9.5 ps,
+static drop 1.46% and 1.08%, 63.6 mW, 57,210 cells), and so do coverage
+(98.4% of lines, 98.0% of branches) and the mutants caught (28 of 30, 20 of
+20). From a clean checkout of 04a9ad1, ``make signoff RECORD=1`` passed in
+one go in 1 h 31 min with SIGNOFF PASS for beryl_fcx_eco2 (run
+``release_1_2_1``, runs/release_1_2_1.rst). The release run with ``--release`` is made on the release commit.
+
+Open in 1.2.1: the two surviving mutants and the weaknesses of 1.0 other
+than the overrun and the credit. ``make signoff-1.0`` and ``make
+signoff-1.1`` were not run for this release.

@@ -58,6 +58,10 @@ Records
 - ``eco2.rst``: the receive credit decided at the port, as a second ECO on
   the 1.1 layout, with the count against the spare cells, the layout
   picture, the worst paths and the sign-off of release 1.2.
+- ``release_1_2_1.rst``: the cause of the failing link-reset run in the
+  bench's client model, the corrected bench, the router's and the
+  sign-off's parasitics on 1.2's worst path, and the sign-off of release
+  1.2.1.
 - ``gate_level_time.rst``: the gate-level run that timed out on a slower
   machine, the split of the directed test, and the wall time of every
   gate-level run in a whole sign-off.

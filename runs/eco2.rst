@@ -99,7 +99,8 @@ cuts it and counts it as truncated, the counters and the guarded assertion
 agree, but the client model's first frame after that link reset starts
 170 to 310 ns after the link came up, where the bench expects the next
 fc_clk cycle. Whether the bench or the design is at fault there was not
-found.
+found in this release. Release 1.2.1 found the fault in the client model,
+which never sent that LR (runs/release_1_2_1.rst).
 
 Layout
 ------
