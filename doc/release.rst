@@ -205,7 +205,8 @@ the credit.
 Release 1.2.1
 -------------
 
-Release 1.2.1 (tag ``v1.2.1``) is the current release. It corrects the testbench and keeps 1.2's RTL, scripts, layout,
+Release 1.2.1 is commit c0b6c3c (tag ``v1.2.1``) and is the current
+release. It corrects the testbench and keeps 1.2's RTL, scripts, layout,
 views and GDS. 1.2's one failing run, ``make eco2-bench-lr`` (the client's
 LR on the word right behind a credited SOF), failed because the bench's
 client model never sent an LR right behind an SOF. The block answered as
@@ -226,7 +227,11 @@ static drop 1.46% and 1.08%, 63.6 mW, 57,210 cells), and so do coverage
 (98.4% of lines, 98.0% of branches) and the mutants caught (28 of 30, 20 of
 20). From a clean checkout of 04a9ad1, ``make signoff RECORD=1`` passed in
 one go in 1 h 31 min with SIGNOFF PASS for beryl_fcx_eco2 (run
-``release_1_2_1``, runs/release_1_2_1.rst). The release run with ``--release`` is made on the release commit.
+``release_1_2_1``, runs/release_1_2_1.rst). The release run ``signoff run
+signoff/beryl_fcx_eco2.toml --release`` on c0b6c3c, the release commit, gave
+SIGNOFF PASS on the same build (31 passed; lock and record passed; antenna,
+levels and faults not applicable; exit 0 in 74 min). CI (``.ci/run``, clean
+clone, empty HOME) passed on c0b6c3c in 1,173 s.
 
 Open in 1.2.1: the two surviving mutants and the weaknesses of 1.0 other
 than the overrun and the credit. ``make signoff-1.0`` and ``make

@@ -164,12 +164,16 @@ ran the sign-off with the new bench and the project's layout checks:
    EXIT 0 after 5469 s
 
 Coverage is 98.4% of lines and 98.0% of branches, and the mutants check
-caught 28 of 30 and 20 of 20, with the same two survivors as in 1.1 and
-1.2. The gate-level runs of ``stall`` and ``gfc16`` on the synthesized and
-the final netlist carry the new case and pass. Every layout figure equals
-1.2's, and the GDS has 1.2's SHA-256 (3c4c41e1...9b12). The recording run
-wrote the same 19 figures that runs/signoff.csv held, so the file did not
-change. The release run with ``--release`` is made on the release commit.
+caught 28 of 30 and 20 of 20, with the same two survivors as in 1.1 and 1.2.
+The gate-level runs of ``stall`` and ``gfc16`` on the synthesized and the
+final netlist carry the new case and pass. Every layout figure equals 1.2's,
+and the GDS has 1.2's SHA-256 (3c4c41e1...9b12). The recording run wrote the
+same 19 figures that runs/signoff.csv held, so the file did not change. The
+release run ``signoff run signoff/beryl_fcx_eco2.toml --release`` on
+c0b6c3c, the release commit, gave SIGNOFF PASS on the same build (31 passed;
+lock and record passed; antenna, levels and faults not applicable; exit 0 in
+74 min). CI (``.ci/run``, clean clone, empty HOME) passed on c0b6c3c in
+1,173 s.
 
 ==========================  ==============  ==============
 Figure                      1.2             1.2.1
