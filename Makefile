@@ -14,8 +14,6 @@ SYNTH_SETTINGS = CLOCK_GATING=$(CLOCK_GATING) PARAMETERS=$(if $(EXCH_DEPTH),EXCH
 include tools/tools.mk
 include model/model.mk
 include flow/handoff.mk
-include flow/eco1.mk
-include flow/eco2.mk
 
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_BASE = flow/platform.tcl flow/setup.tcl flow/checks.tcl
@@ -275,67 +273,23 @@ layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest clock-report
 	@echo "the layout checks fail on the bad cases, as they must"
 
 # SIGN-OFF
-# make signoff judges the current release, 1.2.1: every stage from the RTL to 1.0's and 1.1's layouts, which are
-# the starts of the ECOs, the second ECO on 1.1's layout with its hand-off views, the sign-off of that layout with
-# the bench of 1.2.1, and the project's own checks on it. 1.2.1 keeps 1.2's layout and changes only the bench.
-# signoff-1.1 and signoff-1.0 judge the earlier releases in the same way. The checks run whatever the verdict, and
-# a target fails if the verdict or a check does. RECORD=1 renews the release's figures in runs/signoff.csv. The
-# README gives the peak memory of one sign-off run and of two side by side, which bounds how many may run at once.
-# signoff/beryl_fcx_eco3.limits.toml holds the limits of the block's next layout change, which no configuration
-# includes yet.
+# make signoff judges release 2.0: every stage from the RTL to the GDS, the hand-off views, the sign-off run on
+# that layout, and the project's own checks and their self-tests. The checks run whatever the verdict, and the
+# target fails if the verdict or a check does. RECORD=1 renews the release's figures in runs/signoff.csv. The
+# releases 1.x are built and judged from their own tags (see the README). signoff/beryl_fcx_eco3.limits.toml
+# holds the limits of the next ECO on this layout, which no configuration includes yet.
 RECORD ?=
 SIGNOFF_THREADS ?= 7
-ECO_HANDOFF ?= build/eco1_handoff
-ECO_SIGNOFF ?= build/signoff_eco1
 
-.PHONY: signoff-1.0 signoff-1.1
-signoff:
-	$(MAKE) final
-	$(MAKE) eco2 eco2-src
-	$(MAKE) eco2-handoff
-	@mkdir -p $(ECO2_BUILD)
-	signoff run signoff/beryl_fcx_eco2.toml -j $(SIGNOFF_THREADS) -D base=$(ECO_BUILD) -D flow=$(ECO2_BUILD) \
-		-D handoff=$(ECO2_HANDOFF) $(if $(RECORD),--record) --out $(ECO2_SIGNOFF) > $(ECO2_BUILD)/signoff.log 2>&1; \
-	verdict=$$?; cat $(ECO2_BUILD)/signoff.log; \
-	$(MAKE) layout-checks-selftest; selftests=$$?; \
-	$(MAKE) eco2-layout-checks; checks=$$?; \
-	tail -1 $(ECO2_BUILD)/signoff.log; \
-	exit $$(( verdict || selftests || checks ))
-
-signoff-1.1:
-	$(MAKE) final
-	$(MAKE) eco1 eco1-src
-	$(MAKE) eco1-handoff
-	@mkdir -p $(ECO_BUILD)
-	signoff run signoff/beryl_fcx_eco1.toml -j $(SIGNOFF_THREADS) -D base=$(BUILD) -D flow=$(ECO_BUILD) \
-		-D handoff=$(ECO_HANDOFF) $(if $(RECORD),--record) --out $(ECO_SIGNOFF) > $(ECO_BUILD)/signoff.log 2>&1; \
-	verdict=$$?; cat $(ECO_BUILD)/signoff.log; \
-	$(MAKE) eco1-layout-checks; checks=$$?; \
-	tail -1 $(ECO_BUILD)/signoff.log; \
-	exit $$(( verdict || checks ))
-
-signoff-1.0: handoff
+signoff: handoff
 	@mkdir -p $(BUILD)
 	signoff run signoff/beryl_fcx.toml -j $(SIGNOFF_THREADS) -D flow=$(BUILD) -D handoff=$(HANDOFF) \
 		$(if $(RECORD),--record) --out $(SIGNOFF_FULL) > $(BUILD)/signoff.log 2>&1; \
 	verdict=$$?; cat $(BUILD)/signoff.log; \
-	$(MAKE) layout-checks layout-checks-selftest handoff-sdc-check; checks=$$?; \
+	$(MAKE) layout-checks-selftest; selftests=$$?; \
+	$(MAKE) layout-checks handoff-sdc-check; checks=$$?; \
 	tail -1 $(BUILD)/signoff.log; \
-	exit $$(( verdict || checks ))
-
-# The ECO's hand-off views and layout checks, on the ECO's folder, which make eco1 has set up so that the main
-# flow's targets read its final layout and build nothing of 1.0 again.
-.PHONY: eco1-handoff eco1-views eco1-layout-checks
-eco1-handoff: $(ECO_BUILD)/eco1_adopted
-	$(MAKE) handoff BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF)
-
-eco1-views: eco1-handoff
-	@mkdir -p views/eco1
-	cp $(addprefix $(ECO_HANDOFF)/,$(VIEWS)) views/eco1/
-
-eco1-layout-checks: $(ECO_BUILD)/eco1_adopted
-	$(MAKE) layout-checks BUILD=$(ECO_BUILD) SIGNOFF_FULL=$(ECO_SIGNOFF) NETLIST_BUILD=$(ECO_BUILD)/netlist_sim
-	$(MAKE) handoff-sdc-check BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF)
+	exit $$(( verdict || selftests || checks ))
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	DEF=$(BUILD)/placed.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
@@ -418,21 +372,16 @@ clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
 
 # CONTINUOUS INTEGRATION
-# The testbench with its coverage and mutants, on the RTL and on the patched copies of both ECOs, the bad inputs
-# of the link-reset checks, the bench runs in the simulator with the internal check that backs a surviving mutant,
-# and the clock-switch test, then the flow through placement with its checks.
+# The testbench with its coverage and mutants, the bad inputs of the link-reset checks, the bench runs in the
+# simulator with the internal check that backs a surviving mutant, and the clock-switch test, then the flow
+# through placement with its checks.
 include tests/bench.mk
 include tests/netlist.mk
-include tests/eco1.mk
-include tests/eco2.mk
+include tests/fold.mk
 
 .PHONY: ci
 ci:
 	signoff run signoff/beryl_fcx.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
-	$(MAKE) eco1-src
-	signoff run signoff/beryl_fcx_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco1_function
-	$(MAKE) eco2-src
-	signoff run signoff/beryl_fcx_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco2_function
-	$(MAKE) eco2-bench-faults
+	$(MAKE) bench-faults
 	$(MAKE) bench-sim clock-switch clock-switch-selftest
 	$(MAKE) ci-flow

@@ -203,9 +203,7 @@ not before it enters the client FIFO, and the mark crosses into the core with
 the SOF itself, so the verdict cannot depend on the phase of a synchronizer
 or on how many words wait in the FIFO. The core only counts grants. It grants
 a new credit after the credited SOF of the previous one has reached it, so
-the client never holds more than one. Up to release 1.1 the credit was
-decided in the core when the SOF reached the head of the FIFO, and a frame
-that reached the port up to four words before the R_RDY left could take it.
+the client never holds more than one.
 
 ============  ==============================================================
 Reset alone   Effect on the receive credit
@@ -240,9 +238,6 @@ reset or the state sweep) is cut by the next SOF without the extra cycle,
 except right after that frame's own SOF, and that happens only in a cycle
 that the other port leaves free. The path so keeps up with up to 0.4375
 words per core cycle on each port with credited frames, and 0.5 without.
-Up to release 1.0 every cut cost the extra cycle, so cut frames without
-credit on both ports at full rate overflowed the FIFO and lost an SOF from
-the counts.
 
 Client transmit and credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

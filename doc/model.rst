@@ -256,9 +256,9 @@ What the models leave out
   133 s, and 6 are kept so that both models stay well inside five minutes
   on a loaded machine.
 - The receive framer's cycle count per word. The models take one event per
-  frame boundary, so the receive fix of release 1.1, which saves a core
-  cycle on frames the block does not keep, changes neither model. The
-  bench's cut-frame cases cover that rate instead.
-- Receive credit. Neither model holds credit state, so the credit decision
-  that release 1.2 moves to the port changes neither model. The bench's
-  credit cases cover it.
+  frame boundary, so the cycle that the framer saves on a cut frame that the
+  block does not keep is not modelled. The bench's cut-frame cases cover
+  that rate instead.
+- Receive credit. Neither model holds credit state, so where the credit is
+  decided (at the port, with the SOF) does not reach either model. The
+  bench's credit cases cover it.

@@ -88,6 +88,9 @@ module beryl_fcx #(
   // RECEIVE STREAM AND VERDICTS
   logic        rx_valid;
   logic [1:0]  rx_discard;
+  logic [1:0]  rx_kept;
+  logic        rx_credited;
+  logic [1:0]  rrdy_launch;
   logic        rx_port;
   logic [1:0]  rx_kind;
   logic [63:0] rx_data;
@@ -252,6 +255,7 @@ module beryl_fcx #(
     .rx_data    (cl0_rx_data),
     .rx_ctrl    (cl0_rx_ctrl),
     .link_up    (link_up_fc[0]),
+    .rrdy_launch (rrdy_launch[0]),
     .rx_idle    (rx_idle[0]),
     .rx_rrdy    (rx_rrdy[0]),
     .rx_lr      (rx_lr[0]),
@@ -270,6 +274,7 @@ module beryl_fcx #(
     .rx_data    (cl1_rx_data),
     .rx_ctrl    (cl1_rx_ctrl),
     .link_up    (link_up_fc[1]),
+    .rrdy_launch (rrdy_launch[1]),
     .rx_idle    (rx_idle[1]),
     .rx_rrdy    (rx_rrdy[1]),
     .rx_lr      (rx_lr[1]),
@@ -289,12 +294,14 @@ module beryl_fcx #(
     .head_class       (head_class),
     .head_data        (head_data),
     .head_pop         (head_pop),
+    .rx_kept          (rx_kept),
     .rx_valid         (rx_valid),
     .rx_port          (rx_port),
     .rx_kind          (rx_kind),
     .rx_data          (rx_data),
     .rx_index         (rx_index),
     .rx_end_type      (rx_end_type),
+    .rx_credited      (rx_credited),
     .vd_valid         (vd_valid),
     .vd_port          (vd_port),
     .vd_good          (vd_good),
@@ -464,11 +471,13 @@ module beryl_fcx #(
     .drop_all         (drop_all),
     .rx_valid         (rx_valid),
     .rx_discard       (rx_discard),
+    .rx_kept          (rx_kept),
     .rx_port          (rx_port),
     .rx_kind          (rx_kind),
     .rx_data          (rx_data),
     .rx_index         (rx_index),
     .rx_end_type      (rx_end_type),
+    .rx_credited      (rx_credited),
     .vd_valid         (vd_valid),
     .vd_port          (vd_port),
     .vd_good          (vd_good),
@@ -590,6 +599,7 @@ module beryl_fcx #(
     .rx_lr         (rx_lr[0]),
     .rx_lrr        (rx_lrr[0]),
     .link_up       (link_up_fc[0]),
+    .rrdy_launch   (rrdy_launch[0]),
     .tx_data       (cl0_tx_data),
     .tx_ctrl       (cl0_tx_ctrl)
   );
@@ -621,6 +631,7 @@ module beryl_fcx #(
     .rx_lr         (rx_lr[1]),
     .rx_lrr        (rx_lrr[1]),
     .link_up       (link_up_fc[1]),
+    .rrdy_launch   (rrdy_launch[1]),
     .tx_data       (cl1_tx_data),
     .tx_ctrl       (cl1_tx_ctrl)
   );

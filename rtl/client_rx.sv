@@ -6,6 +6,7 @@ module client_rx (
   input  logic [63:0]  rx_data,
   input  logic [7:0]   rx_ctrl,
   input  logic         link_up,
+  input  logic         rrdy_launch,
   output logic         rx_idle,
   output logic         rx_rrdy,
   output logic         rx_lr,
@@ -27,10 +28,13 @@ module client_rx (
   localparam logic [2:0] CLASS_EOFA = 3'd4;
   localparam logic [2:0] CLASS_BREAK = 3'd5;
   localparam logic [2:0] CLASS_DROP = 3'd6;
+  localparam logic [2:0] CLASS_FREE = 3'd7;
 
   logic [63:0] word_data;
   logic [7:0]  word_ctrl;
   logic        in_frame;
+  logic        rrdy_on_wire;
+  logic        credit;         // the client holds a credit
 
   logic        ordered_set;
   logic        data_word;
@@ -72,8 +76,10 @@ module client_rx (
     rx_lr = ordered_set && set_type == 8'h06;
     rx_lrr = ordered_set && set_type == 8'h07;
 
-    if (sof) begin
-      word_class = link_up ? CLASS_SOF : CLASS_DROP;
+    if (sof && !link_up) begin
+      word_class = CLASS_DROP;
+    end else if (sof) begin
+      word_class = credit ? CLASS_SOF : CLASS_FREE;
     end else if (data_word) begin
       word_class = CLASS_DATA;
     end else if (ordered_set && set_type == 8'h02) begin
@@ -97,6 +103,24 @@ module client_rx (
       in_frame <= link_up;
     end else if (!data_word) begin
       in_frame <= 1'b0;
+    end
+  end
+
+  // CREDIT
+  // The client holds a credit from the edge after the one that put its R_RDY on the wire, since an SOF sampled
+  // at that edge or earlier was sent before the client could see it. The verdict is decided here and crosses
+  // with the SOF, so it does not depend on a synchronizer's phase or on the words waiting in the FIFO.
+  always_ff @(posedge fc_clk) begin
+    if (!fc_rst_n) begin
+      rrdy_on_wire <= 1'b0;
+      credit <= 1'b1;
+    end else begin
+      rrdy_on_wire <= rrdy_launch;
+      if (!link_up || rrdy_on_wire) begin
+        credit <= 1'b1;
+      end else if (sof) begin
+        credit <= 1'b0;
+      end
     end
   end
 
@@ -143,6 +167,13 @@ module client_rx (
   always_ff @(posedge fc_clk) begin
     if (fc_rst_n) begin
       assert (!((sof || in_frame) && write_free == 5'd0));
+    end
+  end
+
+  // The block grants one credit at a time, so no R_RDY leaves while the client still holds one.
+  always_ff @(posedge fc_clk) begin
+    if (fc_rst_n && link_up) begin
+      assert (!(rrdy_on_wire && credit));
     end
   end
 

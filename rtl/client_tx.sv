@@ -29,6 +29,7 @@ module client_tx (
   input  logic         rx_lr,
   input  logic         rx_lrr,
   output logic         link_up,
+  output logic         rrdy_launch,
   output logic [63:0]  tx_data,
   output logic [7:0]   tx_ctrl
 );
@@ -235,6 +236,7 @@ module client_tx (
   end
 
   assign rrdy_sent = sent_toggle_core ^ sent_seen;
+  assign rrdy_launch = send_rrdy;
 
   sync_2ff u_grant_sync (
     .clock    (clk),

@@ -398,6 +398,7 @@ module iu_decode (
       for (int p = 0; p < 2; p++) begin
         assert (!(push[p] && pending[p] && !pop[p]));
         assert (!(end_event[p] && held_valid[p] && !verdict_event[p]));
+        assert (!(sof_event[p] && in_frame[p]));
       end
     end
   end

@@ -13,11 +13,13 @@ module pending_data (
   // RECEIVE STREAM
   input  logic          rx_valid,
   output logic [1:0]    rx_discard,
+  output logic [1:0]    rx_kept,
   input  logic          rx_port,
   input  logic [1:0]    rx_kind,
   input  logic [63:0]   rx_data,
   input  logic [8:0]    rx_index,
   input  logic [1:0]    rx_end_type,
+  input  logic          rx_credited,
 
   // VERDICTS
   input  logic          vd_valid,
@@ -129,7 +131,7 @@ module pending_data (
   logic                   last_read_port;
 
   // CREDIT
-  logic [1:0]             credit;        // the client holds a credit
+  logic [1:0]             credit;        // a credit is granted and its frame not yet seen
   logic [1:0]             credit_owed;   // granted, its R_RDY not yet on the wire
   logic [1:0]             space;         // room for a maximum frame, as of the previous cycle
   logic [1:0]             link_seen;
@@ -202,8 +204,8 @@ module pending_data (
   end
 
   // EVENT DECODE
-  // A frame that starts without credit is discarded whole. rx_discard has iu_decode drop it too, so the two
-  // units number the same frames.
+  // A frame whose SOF came without credit at the port is discarded whole. rx_discard has iu_decode drop it too,
+  // so the two units number the same frames.
   assign body_plus_one = {1'b0, rx_index} + 10'd1;
 
   always_comb begin
@@ -211,7 +213,7 @@ module pending_data (
       port_sof[p] = rx_valid && rx_port == p[0] && rx_kind == KIND_SOF;
       port_data[p] = rx_valid && rx_port == p[0] && rx_kind == KIND_DATA;
       port_end[p] = rx_valid && rx_port == p[0] && rx_kind == KIND_END;
-      rx_discard[p] = !(credit[p] && space[p]);
+      rx_discard[p] = !(rx_credited && space[p]);
       live_sof[p] = port_sof[p] && !drop_all && !rx_discard[p];
       overrun_sof[p] = port_sof[p] && !drop_all && rx_discard[p];
       live_data[p] = port_data[p] && !drop_all && in_frame[p];
@@ -223,6 +225,8 @@ module pending_data (
     dropped_sof = rx_valid && rx_kind == KIND_SOF && drop_all;
     wrap_hit = wrap_valid && !drop_all && allocated[wrap_port][wrap_slot] && !wrap_seen[wrap_port][wrap_slot];
   end
+
+  assign rx_kept = in_frame;
 
   // READ DECISION
   // The writer's word for a port lands in the cycle after its event, so a read of that port's pair yields then.
@@ -434,8 +438,9 @@ module pending_data (
   // CREDIT
   // The client holds one credit after every link up, so a link reset from the client is answered only once
   // queue_room shows the room that credit needs. A grant needs room for a maximum frame beyond every
-  // reservation. The client holds a granted credit only once its R_RDY has left the port, which can wait out a
-  // frame on the wire, so a frame that starts before that is an overrun.
+  // reservation. The port decides which frame holds the credit, so here a credit lasts from its grant to the
+  // SOF that the port marked as credited, and no second grant comes in between. A credited frame that a link
+  // reset cuts can arrive after the link went down, so it is kept and leaves the credit clear.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
@@ -461,9 +466,9 @@ module pending_data (
           end else if (rrdy_sent[p]) begin
             credit_owed[p] <= 1'b0;
           end
-          if (rrdy_sent[p]) begin
+          if (rrdy_grant[p]) begin
             credit[p] <= 1'b1;
-          end else if (port_sof[p]) begin
+          end else if (port_sof[p] && rx_credited) begin
             credit[p] <= 1'b0;
           end
         end
@@ -597,8 +602,12 @@ module pending_data (
         assert (!(bank_write[b] && bank_read[b]));
       end
       for (int p = 0; p < 2; p++) begin
+        // A frame is cut by an SOF in one event only where the writer is outside it.
+        assert (!(live_sof[p] && in_frame[p]));
         assert ((write_pointer[p] - read_pointer[p]) <= 10'd512);
         assert (pairs[p] == write_pointer[p][9:1] - read_pointer[p][9:1]);
+        // While the link stays up, a credited SOF finds its grant.
+        assert (!(port_sof[p] && rx_credited && link_up[p] && link_seen[p] && !credit[p]));
       end
     end
   end

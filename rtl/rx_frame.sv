@@ -8,6 +8,7 @@ module rx_frame (
   input  logic [1:0][2:0]  head_class,
   input  logic [1:0][63:0] head_data,
   output logic [1:0]       head_pop,
+  input  logic [1:0]       rx_kept,
 
   // RECEIVE STREAM
   output logic             rx_valid,
@@ -16,6 +17,7 @@ module rx_frame (
   output logic [63:0]      rx_data,
   output logic [8:0]       rx_index,
   output logic [1:0]       rx_end_type,
+  output logic             rx_credited,
 
   // VERDICTS
   output logic             vd_valid,
@@ -33,6 +35,7 @@ module rx_frame (
   localparam logic [2:0] CLASS_EOFN = 3'd2;
   localparam logic [2:0] CLASS_EOFT = 3'd3;
   localparam logic [2:0] CLASS_DROP = 3'd6;
+  localparam logic [2:0] CLASS_FREE = 3'd7;
 
   localparam logic [1:0] KIND_SOF = 2'd0;
   localparam logic [1:0] KIND_DATA = 2'd1;
@@ -89,7 +92,9 @@ module rx_frame (
   logic [1:0]       start;
   logic [1:0]       body_word;
   logic [1:0]       close;
+  logic [1:0]       kept;
   logic [1:0]       cut_first;
+  logic [1:0]       head_sof;
   logic [1:0][1:0]  kind;
   logic [1:0][1:0]  end_type;
   logic             truncated;
@@ -106,10 +111,16 @@ module rx_frame (
   // Each port's head is decoded on its own, ahead of the arbitration. Inside a frame every entry gives an
   // event: a body word, or an end for anything else. An SOF or a drop marker there first closes the frame as
   // cut short and stays at the head for the next cycle. Word 269 ends the frame as cut short.
+  // Only a frame that the core keeps needs that end. A frame discarded for want of credit, or dropped by a reset
+  // or walk, is cut by the next SOF in one event, so cut frames without credit on both ports cannot outrun the
+  // round robin. rx_kept is the writer's frame flag, which trails the SOF by two cycles, so a frame whose SOF is
+  // still in the event register counts as kept. That costs an extra cycle only where the other port is idle.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      cut_first[p] = in_frame[p] && (head_class[p] == CLASS_SOF || head_class[p] == CLASS_DROP);
-      start[p] = !in_frame[p] && head_class[p] == CLASS_SOF;
+      head_sof[p] = head_class[p] == CLASS_SOF || head_class[p] == CLASS_FREE;
+      kept[p] = rx_kept[p] || (rx_valid && rx_port == p[0] && rx_kind == KIND_SOF);
+      cut_first[p] = in_frame[p] && kept[p] && (head_sof[p] || head_class[p] == CLASS_DROP);
+      start[p] = !(in_frame[p] && kept[p]) && head_sof[p];
       body_word[p] = in_frame[p] && head_class[p] == CLASS_DATA && index[p] != MAX_BODY;
       close[p] = in_frame[p] && !body_word[p];
       if (start[p]) begin
@@ -139,7 +150,7 @@ module rx_frame (
       cnt_link_dropped <= 1'b0;
     end else begin
       rx_valid <= take && (start[port] || in_frame[port]);
-      cnt_link_dropped <= take && !in_frame[port] && head_class[port] == CLASS_DROP;
+      cnt_link_dropped <= take && !(in_frame[port] && kept[port]) && head_class[port] == CLASS_DROP;
       if (take) begin
         last_port <= port;
       end
@@ -152,6 +163,7 @@ module rx_frame (
     rx_data <= head_data[port];
     rx_index <= index[port];
     rx_end_type <= end_type[port];
+    rx_credited <= head_class[port] == CLASS_SOF;
     end_fcsb <= fcsb[port];
   end
 

@@ -920,6 +920,493 @@ task automatic case_overrun_burst();
   case_end();
 endtask
 
+// CUT FRAMES WITHOUT CREDIT
+// the client waits for credit with frames queued
+function automatic bit held_back(int port);
+  if (port == 0) return client0.credit == 0 && client0.current == null && client0.queue.size() > 0;
+  return client1.credit == 0 && client1.current == null && client1.queue.size() > 0;
+endfunction
+
+// body words before the next SOF cuts the frame
+function automatic client_frame cut_frame(int port, int body_words);
+  client_frame frame;
+  frame = faulty(port, plain_frame(port, body_words + 1, next_ox(port)), FAULT_CUT_SOF);
+  frame.sof_code = $urandom();
+  if (frame.body.size() > 0) frame.body[0] = random_word();
+  frame.overrun = 1;
+  return frame;
+endfunction
+
+// LONG OVERRUN BURST
+// The overrun burst at 40 frames a port, long enough to overflow a client receive FIFO that drains more slowly than
+// the SOFs come in. RX_OVERRUN must rise by exactly the burst. A plain frame and a command wait behind it on each
+// port, so they are the first frames sent with credit once the stall ends.
+task automatic case_cut_burst();
+  int frames;
+  logic [31:0] earlier;
+  logic [31:0] value;
+  client_frame last[2];
+  client_frame command[2];
+  case_begin("cut_burst");
+  frames = 40;
+  quiesce();
+  read_counter(COUNTER_RX_OVERRUN, earlier);
+  board.check_counter(COUNTER_RX_OVERRUN, earlier);
+
+  // line stalled until the clients wait for credit behind full queues
+  line.stall = 1;
+  for (int i = 0; i < 4; i++) begin
+    send(0, plain_frame(0, MAX_BODY, next_ox(0)));
+    send(1, plain_frame(1, MAX_BODY, next_ox(1)));
+  end
+  for (int waited = 0; waited < 20000 && !(held_back(0) && held_back(1)); waited += 100) #(100);
+  #(40 * fc_period);
+  if (!held_back(0) || !held_back(1))
+    case_error($sformatf("clients are not held back with the line stalled, holding %0d and %0d credits", client0.credit,
+                         client1.credit));
+
+  // the burst, SOF after SOF and the last frame whole, then the frames with credit
+  for (int port = 0; port < 2; port++) begin
+    client_frame ahead[$];
+    for (int i = 0; i < frames - 1; i++) ahead.push_back(cut_frame(port, 0));
+    last[port] = plain_frame(port, 20, next_ox(port));
+    last[port].overrun = 1;
+    ahead.push_back(last[port]);
+    ahead.push_back(plain_frame(port, 20, next_ox(port)));
+    command[port] = fcsb_frame(port, 12'h1E0 + port, IU_COMMAND, 8'h01, FLAG_CC, next_ox(port), 16'h0);
+    ahead.push_back(command[port]);
+    touch(command[port].device);
+    for (int i = ahead.size() - 1; i >= 0; i--) begin
+      ahead[i].port = port;
+      if (port == 0) client0.queue.push_front(ahead[i]);
+      else client1.queue.push_front(ahead[i]);
+    end
+  end
+  wait_sent(last[0]);
+  wait_sent(last[1]);
+
+  // every frame of the burst counted before the stall ends
+  #(board.horizon());
+  read_counter(COUNTER_RX_OVERRUN, value);
+  if (value - earlier != 2 * frames)
+    case_error($sformatf("RX_OVERRUN rose by %0d over the burst, expected %0d", value - earlier, 2 * frames));
+  line.stall = 0;
+  wait_status(0, command[0].ox_id);
+  wait_status(1, command[1].ox_id);
+  checkpoint();
+  case_end();
+endtask
+
+// CUT FRAMES AT FULL RATE
+// Both clients send cut frames back to back, an SOF after each single body word or SOF after SOF, while the line
+// flows. A client spends every credit that the design returns, so frames that the design keeps, truncated and
+// ended on the line with ln_tx_abort, mix with frames sent without credit, which RX_OVERRUN counts. A command cuts
+// the last frame of each burst as soon as its client holds a credit, and a local answer to it must still come
+// within the response bound. Every counter is checked after each round.
+// With full_other set, port 1 sends maximum frames with credit for as long as port 0 cuts.
+task automatic cut_round(int frames, int body_words, int device, bit full_other = 0);
+  client_frame sent[2][$];
+  client_frame command[2];
+  int kept[2];
+  realtime latency[2];
+
+  for (int port = 0; port < 2; port++) begin
+    if (port == 1 && full_other) begin
+      for (int i = 0; i <= frames * (body_words + 1) / MAX_BODY; i++) send(1, plain_frame(1, MAX_BODY, next_ox(1)));
+      continue;
+    end
+    for (int i = 0; i < frames; i++) sent[port].push_back(cut_frame(port, body_words));
+    command[port] = fcsb_frame(port, device + port, IU_COMMAND, 8'h01, FLAG_CC, next_ox(port), 16'h0);
+    foreach (sent[port][i]) send(port, sent[port][i]);
+    send(port, command[port]);
+  end
+
+  for (int port = 0; port < 2; port++) begin
+    kept[port] = 0;
+    latency[port] = -1;
+    if (command[port] == null) continue;
+    wait_status(port, command[port].ox_id, frames * (body_words + 2) * fc_period + 5000);
+    foreach (sent[port][i]) kept[port] += !sent[port][i].overrun;
+    if (local_of(port, command[port].ox_id)) latency[port] = answer_start[port * 65536 + command[port].ox_id] - command[port].eof_time;
+  end
+  $display("note: %0.3f ns: cut_stream: %0d frames a port with %0d body words, %0d and %0d sent with credit, local answers %0.3f and %0.3f ns after the EOF",
+           $realtime, frames, body_words, kept[0], kept[1], latency[0], latency[1]);
+  checkpoint();
+endtask
+
+task automatic case_cut_stream();
+  case_begin("cut_stream");
+  cut_round(20, 0, 12'h1E2);
+  cut_round(1000, 1, 12'h1E4);
+  cut_round(1000, 0, 12'h1E6);
+  cut_round(1000, 0, 12'h1E8, 1);
+  case_end();
+endtask
+
+// CREDIT AT THE PORT
+// An SOF sampled at a later fc_clk edge than the one that launched an R_RDY uses its credit, and one sampled at
+// that edge or earlier was sent without it. Every frame of these cases has an SOF code of its own, so that a frame
+// kept in place of another shows on ln_tx.
+logic [7:0] edge_code = 8'h40;
+int edge_delay[2] = '{12, 12};   // fc_clk cycles from a credited frame's SOF to the R_RDY that returns its credit
+int edge_device = 944;
+client_frame edge_stream[2][$];   // the latest SOF stream of each port
+
+function automatic client_frame marked_frame(int port, int count);
+  client_frame frame;
+  frame = plain_frame(port, count, next_ox(port));
+  frame.sof_code = edge_code;
+  edge_code = edge_code == 8'hFF ? 8'h40 : edge_code + 1;
+  return frame;
+endfunction
+
+function automatic int credit_of(int port);
+  return port == 0 ? client0.credit : client1.credit;
+endfunction
+
+function automatic realtime rrdy_after(int port, realtime moment);
+  return port == 0 ? client0.rrdy_after(moment) : client1.rrdy_after(moment);
+endfunction
+
+// whole fc_clk cycles from one edge to another
+function automatic int edge_offset(realtime later, realtime earlier);
+  return int'($floor((later - earlier) / fc_period + 0.5));
+endfunction
+
+task automatic wait_credit(int port, realtime limit = 3000);
+  realtime started;
+  started = $realtime;
+  while (!(client_idle(port) && credit_of(port) == 1) && $realtime - started < limit) #(fc_period);
+  if (!client_idle(port) || credit_of(port) != 1)
+    case_error($sformatf("client %0d holds %0d credits, idle %0d, %0.0f ns after its last frame", port, credit_of(port),
+                         client_idle(port), limit));
+endtask
+
+// After a failed case both ends may count the credit differently, so a link reset from each client sets it to one
+// before the next case.
+task automatic credit_resync();
+  if (board.errors == 0) return;
+  client0.request_link_reset();
+  client1.request_link_reset();
+  #(40 * fc_period);
+  wait_links();
+  quiesce();
+endtask
+
+// An SOF stream, each frame cut by the next and the last one whole, aimed at the fc_clk edges from first to last
+// past an edge. The client decides each frame's credit at its SOF.
+function automatic void aim_stream(int port, realtime edge_time, int first, int last);
+  edge_stream[port].delete();
+  for (int offset = first; offset <= last; offset++) begin
+    client_frame frame;
+    frame = marked_frame(port, 4);
+    if (offset < last) frame = faulty(port, frame, FAULT_CUT_SOF);
+    frame.cut_at = 0;
+    frame.aim = edge_time + offset * fc_period;
+    edge_stream[port].push_back(frame);
+    send(port, frame);
+  end
+endfunction
+
+// number of frames of a list that the client sent without credit
+function automatic int without_credit(client_frame frames[$]);
+  int count;
+  count = 0;
+  foreach (frames[i]) count += frames[i].overrun;
+  return count;
+endfunction
+
+// SOF codes and offsets of the frames of a list from an R_RDY, for the log
+function automatic string edge_list(client_frame frames[$], realtime rrdy);
+  string text;
+  text = "";
+  foreach (frames[i])
+    text = {text, $sformatf(" %02h@%0d%s", frames[i].sof_code, edge_offset(frames[i].sof_time, rrdy), frames[i].overrun ? "x" : "")};
+  return text;
+endfunction
+
+// One credited frame on each chosen port, then a probe whose SOF is aimed at an offset from the R_RDY that returns
+// the credit. The delay from the credited SOF to that R_RDY varies, so each trial is aimed with the delay seen in
+// the one before, and the offset that it reached is measured afterwards.
+task automatic edge_trial(bit [1:0] ports, int offset[2], output int seen[2], output int sent_without);
+  client_frame first[2];
+  client_frame probe[2];
+  realtime started;
+  realtime rrdy;
+  sent_without = 0;
+  seen = '{99, 99};
+  for (int port = 0; port < 2; port++) if (ports[port]) wait_credit(port);
+
+  @(negedge fc_clk);
+  for (int port = 0; port < 2; port++) if (ports[port]) begin
+    first[port] = marked_frame(port, 4);
+    send(port, first[port]);
+  end
+  started = $realtime;
+  for (int port = 0; port < 2; port++) if (ports[port]) begin
+    while (first[port].sof_time == 0 && $realtime - started < 1000) #(fc_period / 4);
+    probe[port] = marked_frame(port, 4);
+    probe[port].aim = first[port].sof_time + (edge_delay[port] + offset[port]) * fc_period;
+    send(port, probe[port]);
+  end
+
+  for (int port = 0; port < 2; port++) if (ports[port]) begin
+    while ((probe[port].eof_time == 0 || rrdy_after(port, first[port].sof_time) < 0) && $realtime - started < 3000)
+      #(fc_period);
+    rrdy = rrdy_after(port, first[port].sof_time);
+    if (probe[port].eof_time == 0 || rrdy < 0) begin
+      case_error($sformatf("port %0d: no R_RDY or no probe within 3000 ns of the credited frame %02h", port, first[port].sof_code));
+      continue;
+    end
+    edge_delay[port] = edge_offset(rrdy, first[port].sof_time);
+    seen[port] = edge_offset(probe[port].sof_time, rrdy);
+    sent_without += probe[port].overrun;
+    board.note($sformatf("%s: port %0d R_RDY at %0.3f ns, %0d cycles after the SOF of %02h, probe %02h at %0d%s", case_name,
+                         port, rrdy, edge_delay[port], first[port].sof_code, probe[port].sof_code, seen[port],
+                         pick(probe[port].overrun, " without credit", " with credit")));
+    if (probe[port].overrun != (seen[port] <= 0))
+      case_error($sformatf("port %0d: the client sent the probe at %0d %s credit", port, seen[port],
+                           pick(probe[port].overrun, "without", "with")));
+  end
+endtask
+
+// A probe on one port or on both at once at each offset from six cycles before to six after the R_RDY. Port 1
+// runs the offsets backwards, so the two ports' R_RDYs and SOFs fall in different orders.
+task automatic case_credit_edge(bit [1:0] ports);
+  bit hit[2][13];
+  int offset[2];
+  int seen[2];
+  int sent_without;
+  int expected;
+  int trials;
+  string missed;
+  logic [31:0] earlier;
+  logic [31:0] value;
+  case_begin(ports == 2'b11 ? "credit_edge_both" : "credit_edge");
+  credit_resync();
+  read_counter(COUNTER_RX_OVERRUN, earlier);
+  expected = 0;
+  for (int port = 0; port < 2; port++) for (int i = 0; i < 13; i++) hit[port][i] = 0;
+
+  // Each trial aims at the nearest offset not yet reached, and stops at the first error.
+  for (trials = 0; trials < 30 && board.errors == case_first_error; trials++) begin
+    offset = '{99, 99};
+    for (int i = 0; i < 13; i++) begin
+      if (offset[0] == 99 && !hit[0][i]) offset[0] = i - 6;
+      if (offset[1] == 99 && !hit[1][12 - i]) offset[1] = 6 - i;
+    end
+    if ((!ports[0] || offset[0] == 99) && (!ports[1] || offset[1] == 99)) break;
+    for (int port = 0; port < 2; port++) if (offset[port] == 99) offset[port] = 6 * (1 - 2 * port);
+    edge_trial(ports, offset, seen, sent_without);
+    expected += sent_without;
+    for (int port = 0; port < 2; port++) if (ports[port] && seen[port] >= -6 && seen[port] <= 6) hit[port][seen[port] + 6] = 1;
+  end
+  for (int port = 0; port < 2; port++) if (ports[port]) wait_credit(port);
+  quiesce();
+  read_counter(COUNTER_RX_OVERRUN, value);
+  if (value - earlier != expected)
+    case_error($sformatf("RX_OVERRUN rose by %0d over the probes, %0d were sent without credit", value - earlier, expected));
+  missed = "";
+  for (int port = 0; port < 2; port++) if (ports[port])
+    for (int i = 0; i < 13; i++) if (!hit[port][i]) missed = {missed, $sformatf(" %0d on port %0d", i - 6, port)};
+  if (missed != "" && board.errors == case_first_error)
+    case_error($sformatf("no probe reached the offsets%s in %0d trials", missed, trials));
+  $display("note: %0.3f ns: %s: %0d trials, %0d probes without credit", $realtime, case_name, trials, expected);
+  credit_command(ports == 2'b11 ? 1 : 0);
+  case_end();
+endtask
+
+// Frames near the first R_RDY after a reset: the first frame of each client in the first cycle after its link is
+// up, then an SOF stream from its sixth cycle on, past the R_RDY that returns its credit. Returns the frames that
+// the clients sent without credit.
+task automatic first_rrdy_streams(string what, output int sent_without);
+  client_frame first[2];
+  realtime started;
+  realtime rrdy;
+  sent_without = 0;
+  for (int port = 0; port < 2; port++) begin
+    first[port] = marked_frame(port, 4);
+    first[port].at_link_up = 1;
+    send(port, first[port]);
+  end
+  started = $realtime;
+  for (int port = 0; port < 2; port++) begin
+    while (first[port].sof_time == 0 && $realtime - started < 20000) #(fc_period / 4);
+    if (first[port].sof_time == 0) begin
+      case_error($sformatf("%s: port %0d sent no frame after the link came up", what, port));
+      return;
+    end
+    aim_stream(port, first[port].sof_time, 6, edge_delay[port] + 8);
+  end
+  for (int port = 0; port < 2; port++) begin
+    while (edge_stream[port][$].eof_time == 0 && $realtime - started < 20000) #(fc_period);
+    wait_credit(port);
+    rrdy = rrdy_after(port, first[port].sof_time);
+    sent_without += without_credit(edge_stream[port]);
+    $display("note: %0.3f ns: %s: port %0d first frame %02h at %0.3f ns, R_RDY at %0.3f ns, stream%s", $realtime, what,
+             port, first[port].sof_code, first[port].sof_time, rrdy, edge_list(edge_stream[port], rrdy));
+    if (rrdy < 0 || edge_stream[port][0].sof_time > rrdy || edge_stream[port][$].sof_time <= rrdy)
+      case_error($sformatf("%s: the stream on port %0d missed the first R_RDY", what, port));
+    else edge_delay[port] = edge_offset(rrdy, first[port].sof_time);
+  end
+endtask
+
+// A link reset from each client, an fc_clk reset and a core reset, each in the middle of a credited frame on both
+// ports. A register access waits in the first reg_clk cycle after each domain reset, and RX_OVERRUN must count
+// exactly the stream frames sent without credit.
+task automatic case_credit_resets();
+  client_frame cut[2];
+  logic [31:0] base;
+  logic [31:0] value;
+  int sent_without;
+  case_begin("credit_resets");
+  credit_resync();
+  read_counter(COUNTER_RX_OVERRUN, base);
+
+  // LINK RESET
+  for (int port = 0; port < 2; port++) begin
+    cut[port] = faulty(port, marked_frame(port, 80), FAULT_CUT_LR);
+    cut[port].cut_at = 40 + 3 * port;
+    send(port, cut[port]);
+  end
+  first_rrdy_streams("after the link reset", sent_without);
+  #(board.answer_bound());
+  read_counter(COUNTER_RX_OVERRUN, value);
+  if (value - base != sent_without)
+    case_error($sformatf("after the link reset RX_OVERRUN rose by %0d, %0d stream frames were sent without credit",
+                         value - base, sent_without));
+  base = value;
+
+  // FC_CLK RESET
+  for (int port = 0; port < 2; port++) send(port, marked_frame(port, MAX_BODY));
+  #(60 * fc_period + 1.3);
+  fc_rst_n = 0;
+  line.design_reset = 1;
+  board.domain_reset(1);
+  client0.drop_link();
+  client1.drop_link();
+  line.abandon();
+  #(40);
+  @(posedge reg_clk);
+  #(reg_period / 2 - 1);
+  fc_rst_n = 1;
+  board.advance_epoch();
+  fork
+    regs.expect_read(REG_COUNTER_BASE + 4 * COUNTER_RX_OVERRUN, base, " in the first cycle after the fc_clk reset");
+    first_rrdy_streams("after the fc_clk reset", sent_without);
+  join
+  line.design_reset = 0;
+  #(board.answer_bound());
+  read_counter(COUNTER_RX_OVERRUN, value);
+  if (value - base != sent_without)
+    case_error($sformatf("after the fc_clk reset RX_OVERRUN rose by %0d, %0d stream frames were sent without credit",
+                         value - base, sent_without));
+
+  // CORE RESET
+  for (int port = 0; port < 2; port++) send(port, marked_frame(port, MAX_BODY));
+  #(60 * fc_period + 2.9);
+  core_rst_n = 0;
+  line.design_reset = 1;
+  client0.drop_link();
+  client1.drop_link();
+  board.core_reset();
+  line.abandon();
+  #(60);
+  @(posedge reg_clk);
+  #(reg_period / 2 - 1);
+  core_rst_n = 1;
+  board.advance_epoch();
+  fork
+    regs.expect_read(REG_COUNTER_BASE + 4 * COUNTER_RX_OVERRUN, 32'h0, " in the first cycle after the core reset");
+    first_rrdy_streams("after the core reset", sent_without);
+  join
+  line.design_reset = 0;
+  quiesce();
+  read_counter(COUNTER_RX_OVERRUN, value);
+  if (value != sent_without)
+    case_error($sformatf("after the core reset RX_OVERRUN reads %0d, %0d stream frames were sent without credit", value,
+                         sent_without));
+  credit_command(0);
+  credit_command(1);
+  case_end();
+endtask
+
+// A frame without credit right after a credited one on both ports: SOF after SOF, after one body word and right
+// after the EOF. An SOF stream then runs past the R_RDY that returns the credit.
+task automatic case_credit_after_credited();
+  client_frame first[2];
+  client_frame next[2];
+  logic [31:0] earlier;
+  logic [31:0] value;
+  int expected;
+  realtime started;
+  realtime rrdy;
+  string form;
+  case_begin("credit_after_credited");
+  credit_resync();
+  read_counter(COUNTER_RX_OVERRUN, earlier);
+  expected = 0;
+  for (int round = 0; round < 3; round++) begin
+    form = round == 0 ? "SOF after SOF" : round == 1 ? "after one body word" : "after the EOF";
+    for (int port = 0; port < 2; port++) wait_credit(port);
+    @(negedge fc_clk);
+    for (int port = 0; port < 2; port++) begin
+      first[port] = marked_frame(port, 4);
+      if (round < 2) begin
+        first[port] = faulty(port, first[port], FAULT_CUT_SOF);
+        first[port].cut_at = round;
+      end
+      next[port] = marked_frame(port, 4);
+      next[port].overrun = 1;
+      next[port].no_gap = 1;
+      send(port, first[port]);
+      send(port, next[port]);
+    end
+    started = $realtime;
+    for (int port = 0; port < 2; port++) begin
+      while (next[port].sof_time == 0 && $realtime - started < 1000) #(fc_period / 4);
+      if (edge_offset(next[port].sof_time, first[port].sof_time) != (round == 2 ? 6 : round + 1))
+        case_error($sformatf("%s: port %0d sent the frame without credit %0.3f ns after the credited one", form, port,
+                             next[port].sof_time - first[port].sof_time));
+      aim_stream(port, next[port].sof_time, 6, edge_delay[port] + 6);
+      edge_stream[port].push_front(next[port]);
+    end
+    for (int port = 0; port < 2; port++) begin
+      while (edge_stream[port][$].eof_time == 0 && $realtime - started < 3000) #(fc_period);
+      wait_credit(port);
+      rrdy = rrdy_after(port, first[port].sof_time);
+      expected += without_credit(edge_stream[port]);
+      $display("note: %0.3f ns: %s: %s: port %0d credited frame %02h at %0.3f ns, R_RDY at %0.3f ns, then%s", $realtime,
+               case_name, form, port, first[port].sof_code, first[port].sof_time, rrdy, edge_list(edge_stream[port], rrdy));
+      if (next[port].overrun != 1) case_error($sformatf("%s: port %0d had a credit for the frame after the credited one", form, port));
+      if (rrdy > 0) edge_delay[port] = edge_offset(rrdy, first[port].sof_time);
+    end
+  end
+  quiesce();
+  read_counter(COUNTER_RX_OVERRUN, value);
+  if (value - earlier != expected)
+    case_error($sformatf("RX_OVERRUN rose by %0d, %0d frames were sent without credit", value - earlier, expected));
+  credit_command(0);
+  case_end();
+endtask
+
+// A command right after a case, whose local answer must come within the response bound.
+task automatic credit_command(int port);
+  client_frame command;
+  realtime latency;
+  command = fcsb_frame(port, edge_device, IU_COMMAND, 8'h01, FLAG_CC, next_ox(port), 16'h0);
+  edge_device = edge_device == 959 ? 944 : edge_device + 1;
+  send(port, command);
+  wait_status(port, command.ox_id);
+  if (!local_of(port, command.ox_id)) case_error($sformatf("the command %04h after the case got no local answer", command.ox_id));
+  else begin
+    latency = answer_start[port * 65536 + command.ox_id] - command.eof_time;
+    if (latency > board.answer_bound())
+      case_error($sformatf("the local answer to %04h came %0.3f ns after its EOF, over the bound of %0.3f ns", command.ox_id,
+                           latency, board.answer_bound()));
+  end
+endtask
+
 // COUNTER WRAP
 // A read that meets the wrap of a counter's low half must still return the whole count. LN_RX_ERROR is brought
 // to 65,535 with one-beat line frames of an unknown kind, and the frame that wraps it is aimed at the read,
@@ -1120,4 +1607,211 @@ task automatic test_counter_wrap();
   cases_failed = 0;
   case_counter_wrap();
   if (cases_failed > 0) board.error("the counter wrap case failed");
+endtask
+
+// LINK RESET BEHIND AN SOF
+// The client's LR at each word from 0 to 3 behind an SOF, credited or sent without credit, on each port alone
+// and on both at once. Nothing but the cut frames waits in the queue, so the client model also bounds the time
+// of the LRR. The first frame follows in the first fc_clk cycle after the link is up, and a read of RX_TRUNCATED
+// is sampled at the first reg_clk edge after it. A last round fills port 0's queue behind a stalled line, where
+// no LRR may come until the line drains it.
+function automatic bit lr_answering(int port);
+  return port == 0 ? client0.answering : client1.answering;
+endfunction
+
+function automatic realtime lr_sampled_at(int port);
+  return port == 0 ? client0.lr_sampled : client1.lr_sampled;
+endfunction
+
+// The answer is timed from the first LR, or from the EOF of the frame that the design was still sending.
+function automatic bit lr_answer_known(int port);
+  if (!lr_answering(port) || $realtime < lr_sampled_at(port) + fc_period) return 0;
+  return port == 0 ? !client0.in_frame : !client1.in_frame;
+endfunction
+
+function automatic realtime lr_answer_from(int port);
+  return port == 0 ? client0.answer_from : client1.answer_from;
+endfunction
+
+// the fc_clk edge at which the design's link is up, one after the edge that samples the client's IDLE
+function automatic realtime link_edge(int port);
+  return (port == 0 ? client0.link_up_time : client1.link_up_time) + fc_period;
+endfunction
+
+function automatic bit link_is_up(int port);
+  return port == 0 ? client0.link_up() : client1.link_up();
+endfunction
+
+function automatic void bound_lrr(bit on);
+  client0.lrr_bound = on;
+  client1.lrr_bound = on;
+endfunction
+
+task automatic lr_round(bit [1:0] ports, bit credited, int word);
+  client_frame first[2];
+  realtime up_edge;
+  realtime raise_time;
+  realtime started;
+  logic [31:0] truncated;
+  logic [31:0] overrun;
+  logic [31:0] dropped;
+  logic [31:0] value;
+  int cut_credited;
+  int cut_without;
+  string what;
+  what = $sformatf("LR at word %0d behind %s SOF on %s", word, credited ? "a credited" : "an uncredited",
+                   ports == 2'b11 ? "both ports" : (ports[0] ? "port 0" : "port 1"));
+  for (int port = 0; port < 2; port++) if (ports[port]) wait_credit(port);
+  read_counter(COUNTER_RX_TRUNCATED, truncated);
+  read_counter(COUNTER_RX_OVERRUN, overrun);
+  read_counter(COUNTER_RX_DROPPED, dropped);
+
+  // FRAMES
+  // Without credit, a credited SOF goes first and the frame cut by LR right behind it.
+  cut_credited = 0;
+  cut_without = 0;
+  for (int port = 0; port < 2; port++) begin
+    client_frame cut;
+    if (!ports[port]) continue;
+    if (!credited) begin
+      client_frame lead;
+      lead = faulty(port, marked_frame(port, 4), FAULT_CUT_SOF);
+      lead.cut_at = 0;
+      send(port, lead);
+      cut_credited++;
+    end
+    cut = faulty(port, marked_frame(port, 8), FAULT_CUT_LR);
+    cut.cut_at = word;
+    cut.overrun = !credited;
+    send(port, cut);
+    if (credited) cut_credited++;
+    else cut_without++;
+    first[port] = marked_frame(port, 4);
+    first[port].at_link_up = 1;
+    send(port, first[port]);
+  end
+
+  // READ AT LINK UP
+  // The link comes up two edges after the LRR, which leaves on the 18th edge after the first LR or after the EOF
+  // of the frame that the design was sending. The read is raised at the reg_clk falling edge ahead of the first
+  // rising edge after that.
+  up_edge = 0;
+  started = $realtime;
+  for (int port = 0; port < 2; port++) begin
+    if (!ports[port]) continue;
+    while (!lr_answer_known(port) && $realtime - started < 3000) #(fc_period / 4);
+    if (!lr_answer_known(port)) begin
+      case_error($sformatf("%s: the client sent no LR, or port %0d's frame did not end", what, port));
+      return;
+    end
+    if (lr_answer_from(port) + 20 * fc_period > up_edge) up_edge = lr_answer_from(port) + 20 * fc_period;
+  end
+  raise_time = edge_after(reg_fall_time, reg_period, up_edge - reg_period / 2);
+  if (raise_time - 0.5 < $realtime) begin
+    case_error($sformatf("%s: the link came up too soon to aim the register read", what));
+    return;
+  end
+  #(raise_time - 0.5 - $realtime);
+  read_counter(COUNTER_RX_TRUNCATED, value);
+  for (int port = 0; port < 2; port++) begin
+    if (!ports[port]) continue;
+    if (!link_is_up(port) || link_edge(port) > raise_time + reg_period / 2 ||
+        link_edge(port) < up_edge - reg_period)
+      case_error($sformatf("%s: port %0d's link was not up at the reg_clk edge %0.3f ns that sampled the read", what,
+                           port, raise_time + reg_period / 2));
+  end
+  if (value - truncated != cut_credited)
+    case_error($sformatf("%s: RX_TRUNCATED rose by %0d in the first reg_clk cycle after link up, not %0d", what,
+                         value - truncated, cut_credited));
+  read_counter(COUNTER_RX_OVERRUN, value);
+  if (value - overrun != cut_without)
+    case_error($sformatf("%s: RX_OVERRUN rose by %0d, not %0d", what, value - overrun, cut_without));
+
+  // FIRST FRAME
+  // The client model judges its cycle and the scoreboard its way to the line. The design must not drop it.
+  for (int port = 0; port < 2; port++) begin
+    if (!ports[port]) continue;
+    while (first[port].sof_time == 0 && $realtime - started < 5000) #(fc_period);
+    if (first[port].sof_time == 0) case_error($sformatf("%s: port %0d sent no frame after the link came up", what, port));
+    else board.note($sformatf("%s: port %0d LR at %0.3f ns, link up at %0.3f ns, first SOF at %0.3f ns", what, port,
+                              lr_sampled_at(port), link_edge(port), first[port].sof_time));
+  end
+  #(40 * fc_period);
+  read_counter(COUNTER_RX_DROPPED, value);
+  if (value != dropped)
+    case_error($sformatf("%s: RX_DROPPED rose by %0d, so the first frame after link up was dropped", what, value - dropped));
+endtask
+
+task automatic lr_full_queue();
+  client_frame first;
+  realtime started;
+  int sent;
+  bound_lrr(0);
+  wait_credit(0);
+  line.stall = 1;
+  sent = 0;
+  while (sent < 16) begin
+    send(0, marked_frame(0, MAX_BODY));
+    sent++;
+    started = $realtime;
+    while (!(client_idle(0) && credit_of(0) == 1) && $realtime - started < 4000) #(fc_period);
+    if (credit_of(0) == 0) break;
+  end
+  if (credit_of(0) != 0) begin
+    case_error($sformatf("port 0 still had credit after %0d maximum frames behind the stalled line", sent));
+    line.stall = 0;
+    return;
+  end
+  client0.request_link_reset();
+  #(400 * fc_period);
+  if (client0.lrr_seen || client0.link_up())
+    case_error($sformatf("LRR on port 0 while its queue held %0d maximum frames behind the stalled line", sent));
+  first = marked_frame(0, 4);
+  first.at_link_up = 1;
+  send(0, first);
+  line.stall = 0;
+  started = $realtime;
+  while (first.sof_time == 0 && $realtime - started < 10000) #(fc_period);
+  if (first.sof_time == 0) case_error("port 0 sent no frame after the line drained its queue");
+  else board.note($sformatf("full queue: %0d frames, LR at %0.3f ns, line released at %0.3f ns, link up at %0.3f ns",
+                            sent, client0.lr_sampled, started, link_edge(0)));
+endtask
+
+task automatic case_lr_after_sof();
+  bit [1:0] choices[3];
+  choices = '{2'b01, 2'b10, 2'b11};
+  case_begin("lr_after_sof");
+  credit_resync();
+  bound_lrr(1);
+  foreach (choices[c])
+    for (int credited = 1; credited >= 0; credited--)
+      for (int word = 0; word < 4; word++) lr_round(choices[c], credited, word);
+  lr_full_queue();
+  bound_lrr(0);
+  quiesce();
+  credit_command(0);
+  credit_command(1);
+  case_end();
+endtask
+
+// The directed run is close to 200 us of simulated time already, so the cut-frame cases run after the stall test
+// at 32GFC rates. At 16GFC rates they run first in the gfc16 test, while ck_b still drives the core.
+task automatic test_cut_frames();
+  cases_failed = 0;
+  case_cut_burst();
+  case_cut_stream();
+  if (cases_failed > 0) board.error($sformatf("%0d cut-frame cases failed", cases_failed));
+endtask
+
+// The credit cases follow the cut-frame cases in the stall and gfc16 runs. Emulation is on, so the command after
+// each case is answered locally.
+task automatic test_credit_edges();
+  cases_failed = 0;
+  configure(2'b11, 16'd16);
+  case_credit_edge(2'b01);
+  case_credit_edge(2'b11);
+  case_credit_after_credited();
+  case_credit_resets();
+  case_lr_after_sof();
+  if (cases_failed > 0) board.error($sformatf("%0d credit cases failed", cases_failed));
 endtask

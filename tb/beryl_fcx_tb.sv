@@ -557,8 +557,16 @@ module beryl_fcx_tb;
       "collide": test_collide();
       "errors": test_errors();
       "latency": test_latency();
-      "gfc16": test_gfc16();
-      "stall": test_stall();
+      "gfc16": begin
+        test_cut_frames();
+        test_credit_edges();
+        test_gfc16();
+      end
+      "stall": begin
+        test_stall();
+        test_cut_frames();
+        test_credit_edges();
+      end
       "resets": test_resets();
       "registers": begin
         test_registers();

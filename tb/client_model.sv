@@ -18,6 +18,7 @@ module client_model #(
   bit withhold;                  // R_RDY kept back
   int lr_words;                  // LR words of a link reset that the client starts, 0 to send LR until LRR
   bit checking;                  // words from the design are judged
+  bit lrr_bound;                 // the queue holds no frame but the one that an LR cuts, so the LRR time is bounded
 
   // LINK STATE
   link_t link;
@@ -29,6 +30,13 @@ module client_model #(
   int lrr_grace;                 // LRR words still in flight after the client's link reset ended
   realtime link_up_time;
   realtime first_lr_time;        // first LR from the design since the link went down, -1 before it
+  realtime rrdy_launch[$];       // edges that launched the latest R_RDYs from the design
+
+  // ANSWER TO THE CLIENT'S LR
+  bit answering;                 // LR sampled, no LRR from the design yet
+  realtime lr_sampled;           // edge that sampled the first LR
+  realtime answer_from;          // that edge, or the launch of the EOF or LR that the design sent last
+  int answer_idles;              // IDLE words since then
 
   // SENDING
   client_frame queue[$];
@@ -38,6 +46,7 @@ module client_model #(
   realtime owed_due[$];          // R_RDYs owed to the design, by the time each may go
   bit driven_last;               // the word driven ends the current frame
   bit driven_first;
+  bit driven_lr;
 
   // RECEIVING
   bit in_frame;
@@ -68,6 +77,10 @@ module client_model #(
     withhold = 0;
     lr_words = 0;
     checking = 0;
+    lrr_bound = 0;
+    answering = 0;
+    lr_sampled = -1;
+    driven_lr = 0;
     junk = 0;
     odd_sets = 0;
     rrdy_link_up = 0;
@@ -135,11 +148,19 @@ module client_model #(
     link = LINK_REQUEST;
     lrr_seen = 0;
     lr_sent = 0;
+    answering = 0;
+    lr_sampled = -1;
   endfunction
 
   function void set_view(int value);
     view = value;
     board.credit_changed(PORT, view);
+  endfunction
+
+  // launch edge of the first R_RDY after a moment, -1 before it comes
+  function realtime rrdy_after(realtime moment);
+    foreach (rrdy_launch[i]) if (rrdy_launch[i] > moment + 0.01) return rrdy_launch[i];
+    return -1;
   endfunction
 
   // CYCLE
@@ -157,6 +178,12 @@ module client_model #(
 
   // the word driven before this edge was just taken
   function void sampled(realtime moment);
+    if (driven_lr && link == LINK_REQUEST && lr_sampled < 0) begin
+      lr_sampled = moment;
+      answer_from = moment;
+      answer_idles = 0;
+      answering = 1;
+    end
     if (current == null) return;
     if (driven_first) begin
       current.sof_time = moment;
@@ -201,6 +228,7 @@ module client_model #(
       return;
     end
     kind = tx_data[55:48];
+    if (answering && launched > answer_from + 0.01) judge_answer(kind, launched);
     if (lrr_grace > 0) lrr_grace--;
     if (checking && (tx_data[47:8] != 0 || (kind != OS_SOF && tx_data[7:0] != 0)))
       board.error($sformatf("cl%0d_tx ordered set %016h has nonzero bits", PORT, tx_data));
@@ -230,7 +258,9 @@ module client_model #(
             board.error($sformatf("cl%0d_tx frame starts after %0d ordered sets", PORT, sets_since_eof));
           if (view < 1) board.error($sformatf("cl%0d_tx frame starts without transmit credit", PORT));
         end
-        if (checking && link != LINK_UP) board.error($sformatf("cl%0d_tx frame starts while the link is down", PORT));
+        // A frame may start up to the edge that samples the client's first LR.
+        if (checking && link != LINK_UP && !(link == LINK_REQUEST && (lr_sampled < 0 || launched <= lr_sampled + 0.01)))
+          board.error($sformatf("cl%0d_tx frame starts while the link is down", PORT));
         view--;
         board.credit_changed(PORT, view);
         in_frame = 1;
@@ -245,6 +275,8 @@ module client_model #(
         sets_since_eof++;
         if (link == LINK_UP) begin
           credit++;
+          rrdy_launch.push_back(launched);
+          if (rrdy_launch.size() > 32) void'(rrdy_launch.pop_front());
           board.note($sformatf("cl%0d: R_RDY, credit %0d", PORT, credit));
         end
         else if (checking) board.error($sformatf("cl%0d_tx R_RDY while the link is down", PORT));
@@ -267,13 +299,46 @@ module client_model #(
     endcase
   endfunction
 
+  // The design answers the client's LR, once it has ended the frame that it is sending, with at least 16 IDLE
+  // words and then LRR. With room in the queue the first LRR leaves on the 18th edge after the first LR is
+  // sampled, or after the EOF of that frame. An LR of the design's own link reset starts the count again.
+  localparam int LRR_EDGES = 18;
+
+  function void judge_answer(logic [7:0] kind, realtime launched);
+    if (in_frame) begin
+      if (kind inside {OS_EOFN, OS_EOFT, OS_EOFA}) begin
+        answer_from = launched;
+        answer_idles = 0;
+      end
+      return;
+    end
+    case (kind)
+      OS_IDLE: answer_idles++;
+      OS_LR: begin
+        answer_from = launched;
+        answer_idles = 0;
+      end
+      OS_LRR: begin
+        answering = 0;
+        if (answer_idles < 16)
+          board.error($sformatf("cl%0d_tx LRR after %0d IDLE words, not 16, in answer to the LR sampled at %0.3f ns", PORT,
+                                answer_idles, lr_sampled));
+        if (lrr_bound && launched - answer_from > LRR_EDGES * board.fc_period + 0.01)
+          board.error($sformatf("cl%0d_tx LRR %0d edges after the LR or EOF at %0.3f ns, not within %0d", PORT,
+                                int'((launched - answer_from) / board.fc_period + 0.5), answer_from, LRR_EDGES));
+      end
+      default: board.error($sformatf("cl%0d_tx %s in answer to the LR sampled at %0.3f ns", PORT, os_name(kind),
+                                     lr_sampled));
+    endcase
+  endfunction
+
   // DRIVE THE NEXT WORD
   function void start_frame();
     current = queue.pop_front();
     words.delete();
     words.push_back(os_word(OS_SOF, current.sof_code));
     case (current.fault)
-      FAULT_CUT_IDLE, FAULT_CUT_SOF, FAULT_CUT_RRDY, FAULT_CUT_LRR, FAULT_CUT_UNKNOWN, FAULT_CUT_VIOLATION: begin
+      FAULT_CUT_IDLE, FAULT_CUT_SOF, FAULT_CUT_RRDY, FAULT_CUT_LRR, FAULT_CUT_UNKNOWN, FAULT_CUT_VIOLATION, FAULT_CUT_LR: begin
         // Trimmed word by word, since simulators disagree on a slice that ends before it starts.
         while (current.body.size() > current.cut_at) void'(current.body.pop_back());
         foreach (current.body[i]) words.push_back(data_word(current.body[i]));
@@ -291,6 +356,7 @@ module client_model #(
         words.push_back(os_word(current.fault == FAULT_EOFA ? OS_EOFA : current.eof_type));
       end
     endcase
+    if (current.aim > 0) current.overrun = credit < 1;
     if (current.overrun && credit >= 1) begin
       board.note($sformatf("cl%0d: %s had a credit after all", PORT, current.describe()));
       current.overrun = 0;
@@ -298,6 +364,16 @@ module client_model #(
     if (!current.overrun && !current.before_link) credit--;
     board.note($sformatf("cl%0d: sends %s, credit %0d", PORT, current.describe(), credit));
     gap = 0;
+  endfunction
+
+  // The SOF is the last word of a frame cut by LR right behind it, and the link reset then starts. The SOF is
+  // taken off the list first, since the order in which a call's arguments are evaluated is not defined.
+  function void begin_frame();
+    logic [71:0] word;
+    start_frame();
+    word = words.pop_front();
+    put(word, 1, words.size() == 0 && current.fault != FAULT_CUT_SOF);
+    if (words.size() == 0 && current.fault == FAULT_CUT_LR) request_link_reset();
   endfunction
 
   function void put(logic [71:0] word, bit first, bit last);
@@ -309,11 +385,14 @@ module client_model #(
     end
     driven_first = first;
     driven_last = last;
+    driven_lr = word[71:64] == CTRL_OS && word[55:48] == OS_LR;
     {rx_ctrl, rx_data} = word;
   endfunction
 
   function bit can_start();
-    if (queue.size() == 0 || gap < min_gap) return 0;
+    if (queue.size() == 0) return 0;
+    if (queue[0].aim > 0) return queue[0].aim < $realtime + 0.75 * board.fc_period;
+    if (gap < min_gap && !queue[0].no_gap) return 0;
     if (queue[0].not_before > $realtime) return 0;
     if (queue[0].before_link) return 0;
     return credit >= 1 || queue[0].overrun;
@@ -333,6 +412,8 @@ module client_model #(
       logic [71:0] word;
       word = words.pop_front();
       put(word, 0, words.size() == 0 && current.fault != FAULT_CUT_SOF);
+      // the client's own link reset cuts the frame
+      if (words.size() == 0 && current.fault == FAULT_CUT_LR) request_link_reset();
       return;
     end
 
@@ -345,8 +426,7 @@ module client_model #(
         cut.eof_time = launched + board.fc_period;
         board.client_frame_ended(cut);
         current = null;
-        start_frame();
-        put(words.pop_front(), 1, 0);
+        begin_frame();
       end
       else if (current.body.size() >= MAX_BODY - 8) begin
         // no credit came for the cutting frame, so an IDLE cuts this one instead
@@ -374,8 +454,7 @@ module client_model #(
           return;
         end
         if (queue.size() > 0 && queue[0].before_link && queue[0].not_before <= $realtime) begin
-          start_frame();
-          put(words.pop_front(), 1, 0);
+          begin_frame();
           return;
         end
         put(os_word(rrdy_link_up ? OS_RRDY : OS_IDLE), 0, 0);
@@ -398,14 +477,21 @@ module client_model #(
         put(os_word(OS_IDLE), 0, 0);
         link = LINK_UP;
         lrr_grace = 16;
+        credit = 1;
+        owed_due.delete();
         gap = 8;
         set_view(board.tx_credit[PORT]);
+        link_up_time = launched + board.fc_period;
         return;
       end
       default: ;
     endcase
 
-    // between frames
+    // between frames, an aimed frame first
+    if (queue.size() > 0 && queue[0].aim > 0 && can_start()) begin
+      begin_frame();
+      return;
+    end
     if (owed_due.size() > 0 && !withhold && owed_due[0] <= $realtime) begin
       void'(owed_due.pop_front());
       set_view(view + 1);
@@ -414,8 +500,7 @@ module client_model #(
       return;
     end
     if (can_start()) begin
-      start_frame();
-      put(words.pop_front(), 1, 0);
+      begin_frame();
       return;
     end
     if (odd_sets && gap >= 2 && $urandom() % 8 == 0) put(os_word(8'h08 + $urandom() % 8'hF8), 0, 0);

@@ -160,6 +160,7 @@ package fcx_tb_pkg;
     FAULT_CUT_LRR,
     FAULT_CUT_UNKNOWN,
     FAULT_CUT_VIOLATION,
+    FAULT_CUT_LR,
     FAULT_LONG,
     FAULT_SHORT
   } fault_t;
@@ -179,6 +180,8 @@ package fcx_tb_pkg;
     realtime sof_time;
     realtime eof_time;
     bit dropped;                 // sent while the design must drop it, as in a line reset
+    realtime aim;                // fc_clk edge that must sample the SOF, whatever the credit, 0 for none
+    bit no_gap;                  // may follow the frame before without ordered sets
 
     // FC-2 and FC-SB fields
     bit fcsb;
@@ -203,6 +206,8 @@ package fcx_tb_pkg;
       sof_time = 0;
       eof_time = 0;
       dropped = 0;
+      aim = 0;
+      no_gap = 0;
       fcsb = 0;
       iu_type = 0;
       device = 0;

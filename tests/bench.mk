@@ -82,17 +82,6 @@ bench-sim: $(BENCH_BUILD)/bench.f
 	$(call bench_runs,$(SIMULATE) --timescale 1ns/1ps -Itb -f $(BENCH_BUILD)/bench.f --top beryl_fcx_tb,.sim)
 	$(call bench_verdict,$(BENCH_LOGS:.log=.sim.log))
 
-# CUT-FRAME BURST, A LISTED MISS
-# Both clients send 40 frames without credit, each cut by the next SOF, while the line is stalled. The client
-# receive FIFO overflows from about 24 such frames a port and RX_OVERRUN misses frames, so this run fails on the
-# frozen RTL. It stays outside the sign-off bench, and the README lists it as open.
-.PHONY: bench-overrun-burst
-bench-overrun-burst: $(BENCH_BUILD)/bench.f
-	@test -n "$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
-	$(SIMULATE) --timescale 1ns/1ps -Itb -f $(BENCH_BUILD)/bench.f --top beryl_fcx_tb +test=directed +burst=40 \
-		$(BENCH_PERIOD) > $(BENCH_BUILD)/overrun_burst.sim.log 2>&1; echo $$? > $(BENCH_BUILD)/overrun_burst.sim.log.status
-	$(call bench_verdict,overrun_burst.sim.log)
-
 # CLOCK SWITCH
 $(BENCH_BUILD)/clock_switch/bench: $(BENCH_RTL) $(CLOCK_SWITCH_FILES)
 	@mkdir -p $(BENCH_BUILD)/clock_switch
@@ -116,3 +105,35 @@ clock-switch-selftest: $(BENCH_BUILD)/clock_switch/bench
 	@grep -q "BENCH FAIL" $(BENCH_BUILD)/clock_switch_selftest.log && \
 		echo "the clock-switch check fails on a limit above half a ck_a period, as it must" || \
 		{ echo "the clock-switch check passed a limit above half a ck_a period"; exit 1; }
+
+# BAD INPUTS FOR THE LINK-RESET CHECKS
+# Each line of the list edits one file of a scratch copy of rtl/ and tb/, and the runs stall and gfc16 must then
+# report the named error. An edit that changes nothing fails the target. The runs go on past the usual error
+# limit, since the named error need not be the first.
+BENCH_FAULTS = tests/cases/lr_answer_faults.tsv
+FAULT_BUILD = $(BENCH_BUILD)/faults
+FAULT_RUNS = stall gfc16
+
+.PHONY: bench-faults
+bench-faults: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_FAULTS)
+	@test -n "$(SIMULATE)" || { echo "SIMULATE is not set"; exit 1; }
+	@rm -rf $(FAULT_BUILD) && mkdir -p $(FAULT_BUILD)
+	@seen=0; missed=0; tab=$$(printf '\t'); \
+	while IFS="$$tab" read -r name file edit message; do \
+		case "$$name" in ''|'#'*) continue;; esac; \
+		copy=$(FAULT_BUILD)/$$name; mkdir -p $$copy; \
+		cp -r rtl tb $$copy/; \
+		sed -i "$$edit" $$copy/$$file || { echo "$$name: the edit fails"; missed=$$((missed + 1)); continue; }; \
+		if cmp -s $$copy/$$file $$file; then echo "$$name: the edit changes nothing"; missed=$$((missed + 1)); continue; fi; \
+		printf '%s\n' $(addprefix $$copy/,$(filter rtl/%,$(BENCH_RTL))) $(filter-out rtl/%,$(BENCH_RTL)) \
+			$(addprefix $$copy/,$(BENCH_FILES)) > $$copy/bench.f; \
+		for run in $(FAULT_RUNS); do \
+			$(SIMULATE) --timescale 1ns/1ps -I$$copy/tb -f $$copy/bench.f --top beryl_fcx_tb +test=$$run \
+				+max_errors=100000 $(BENCH_PERIOD) < /dev/null > $$copy/$$run.log 2>&1; \
+			if grep -q "^error: .*$$message" $$copy/$$run.log; then \
+				echo "$$name $$run: fails with $$(grep -m1 "^error: .*$$message" $$copy/$$run.log | cut -c1-160)"; \
+				seen=$$((seen + 1)); \
+			else echo "$$name $$run: no error with '$$message'"; missed=$$((missed + 1)); fi; \
+		done; \
+	done < $(BENCH_FAULTS); \
+	echo "$$seen runs fail as they must, $$missed do not"; [ $$missed -eq 0 ] && [ $$seen -gt 0 ]
