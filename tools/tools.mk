@@ -37,6 +37,7 @@ SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads 1 --build-
 
 # Runs a gate-level netlist as SIMULATE_NETLIST does, with the cell and wire delays of an SDF file (the later
 # value of each triple) on one instance and timing checks off, as
-# $(call SIMULATE_NETLIST_SDF,TOP,FILES,PLUSARGS,INSTANCE,SDF).
-SIMULATE_NETLIST_SDF = poppy sim -notimingchecks -sdf max:$(4)=$(5) --timescale 1ns/1ps --threads 1 \
+# $(call SIMULATE_NETLIST_SDF,TOP,FILES,PLUSARGS,INSTANCE,SDF). The delays are rounded to the precision of the
+# whole run, 1 fs, and not to the 10 ps of the kit's cell models, which only --sdf-round-to-precision would do.
+SIMULATE_NETLIST_SDF = poppy sim -notimingchecks -sdf max:$(4)=$(5) --timescale 1ns/1fs --threads 1 \
 	--build-threads 3 --top $(1) $(2) $(3)
