@@ -333,3 +333,104 @@ findings on the proposal:
        alone and fc_clk reset alone in mid-frame on both ports, the first
        frame in the first cycle after the link is up, a register read in
        the first reg_clk cycle after each reset): pass
+
+Core clock path of release 2.0
+------------------------------
+
+Release 2.0 changes the clock path to keep both phases of ck_a whole: the
+clock_or becomes a NOR3x2 and an INVx13, the core tree is built of SLVT
+inverters, and each SRAM takes its branch net through an inverter of its
+own. Before the layout was built, the proposal had an independent review
+against the requirements and the plan's clocking section. The review worked
+switches each way at 800 phase relations of ck_a and ck_b, ck_sel pulses
+and reversals, scan shift on every root, each reset alone and with a PLL
+stopped low or high, insertion at both rates at the slow corner, and each
+stage's rise and fall difference at the three corners from the kit's
+Liberty. It found no short phase in a clean switch (the low gap is 3.3 to
+5.2 ns from ck_a to ck_b and 1.0 to 1.9 ns back), no effect of fc_rst_n,
+line_rst_n or reg_rst_n on the mux, recovery from a stopped PLL in every
+case, and the polarity of the NOR3 and inverter pair unchanged in all three
+modes. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - High and low phase add up to 941.2 ps, so any difference between the
+       rise and fall delays of the path makes one phase shorter than half a
+       ck_a period. From the Liberty tables the root comes to 467.9 to
+       469.4 ps and a flop pin, over the sizes and loads of the unit clock
+       gates, to 460.2 ps at the slow corner.
+     - high
+     - Kept as the target. The path is built to cancel its own rise and
+       fall differences, and the residual is listed as a miss with its
+       figure at each corner and the cells that cause it.
+     - ``make clock-report`` (every core clock pin, each corner) and
+       ``make clock-switch-netlist`` (each corner's SDF):
+       runs/clock_path_2_0.rst
+   * - C2
+     - ck_sel set to 1 and back to 0 within 1 to 6 ns: select_a falls,
+       select_b_meta is set, select_a comes back before select_b is up, and
+       both legs are enabled. In 3,711 of 46,080 modelled reversals the root
+       saw a low phase down to 28 ps.
+     - high
+     - The integration notes require ck_sel to hold each value for at least
+       10 ns, more than the handover's three edges of each clock (8.5 ns).
+       Reading the other side's first synchronizer stage, as the review
+       proposed, would take a metastable stage out of its synchronizer, so
+       the RTL is unchanged.
+     - Beryl-FCX integration notes, section Resets and clock select; the
+       clock-switch test holds ck_sel for far longer
+   * - C3
+     - core_rst_n asserted within about 3 ns after a switch, or ck_sel
+       changed while core_rst_n is held, with the clock being left high:
+       the cut pulls that clock low at once and the root sees a high phase
+       down to 0 ps. The configuration registers and the epoch, which a
+       core reset alone does not clear, take that edge.
+     - high
+     - The integration notes require core_rst_n to be asserted no earlier
+       than 10 ns after a ck_sel change, and ck_sel not to change while
+       core_rst_n is held unless the clock it leaves is stopped (and so held
+       low). The recovery from a stopped PLL needs no other order.
+     - Beryl-FCX integration notes, section Resets and clock select
+   * - C4
+     - A core clock that stops high while selected leaves its gate's latch
+       closed and open, so the core root stays high and scan_clk cannot
+       reach the core.
+     - medium
+     - None. The plan and the integration notes require a stopped PLL to
+       hold its output low.
+     - Beryl-FCX integration notes, section Resets and clock select
+   * - C5
+     - With scan_mode and scan_en held at 1, OpenSTA passes no rising edge
+       through the kit's clock gates, so a timer that reads the kit's
+       Liberty leaves the core registers untimed in shift.
+     - high
+     - None needed in the design. The sign-off times those registers, and
+       the flow's shift sessions read library copies without the gate's
+       condition (make sta-libraries), as in every release.
+     - sign-off, timing in shift (every core register timed); the core's
+       shift insertion in the clock report
+   * - C6
+     - The NOR3 and inverter pair costs 12 to 15 ps more than the OR3x4 on
+       the rising edge, so 1.0's margin of 7.6 ps to the 350 ps insertion
+       limit is not shown.
+     - medium
+     - The tree builder no longer inserts two inverters on the 24 um nets
+       from the ck_a and ck_b pins to the mux, and the SRAM inverter is an
+       INVx13. The routed layout is judged at both rates.
+     - ``make clock-report``: 328.3 ps (gfc32) and 331.2 ps (gfc16) at the
+       slow corner
+   * - C7
+     - The plan says every cell on the core clock path is SLVT, but the
+       layout leaves about half of the unit clock gates in LVT or RVT.
+     - low
+     - The plan now says that the path ahead of the unit clock gates is
+       SLVT and that the gates take the flavour that repair gives them.
+     - floorplan note, section Clocks (cell table)

@@ -180,8 +180,14 @@ link is down (Beryl-FCX interface specification, section Register map).
 Rules for ck_sel and the PLLs:
 
 - ck_sel may change only while both PLLs run. A switch completes in about
-  three cycles of each clock and makes no clock phase shorter than 470 ps
-  (clock-switch test).
+  three cycles of each clock (clock-switch test).
+- ck_sel must hold each new value for at least 10 ns. A shorter pulse can
+  reach the two select synchronizers in an order that enables both legs.
+- core_rst_n must not be asserted within 10 ns after a change of ck_sel, and
+  ck_sel must not change while core_rst_n is asserted unless the clock that
+  it leaves is stopped. Otherwise the reset's clock cut can end a high phase
+  of the clock being left early, and the configuration registers and the
+  epoch, which a core reset does not clear, would see that edge.
 - A PLL must be running before it is selected.
 - A PLL may be stopped only after the switch away from it has completed.
 - A stopped PLL must hold its output low.

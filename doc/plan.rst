@@ -22,8 +22,8 @@ Receive direction, client to line:
 ============  ================  ========  ====================================================
 Instance      Module            Domain    Job
 ============  ================  ========  ====================================================
-u_client_rx0  client_rx         fc, core  input register, word classification, 16-entry
-u_client_rx1                              asynchronous FIFO into the core
+u_client_rx0  client_rx         fc, core  input register, word classification, receive
+u_client_rx1                              credit, 16-entry asynchronous FIFO into the core
 u_rx_frame    rx_frame          core      round robin over the two FIFOs, one word a cycle
                                           tagged with its port, framing and CRC-32 per port
 u_iu_decode   iu_decode         core      FC-2 and FC-SB header fields, frame descriptor,
@@ -162,7 +162,10 @@ The core clock mux has a two-flop select synchronizer and a clock_gate on
 each of ck_a and ck_b, cross-coupled so that one side stops in its low phase
 before the other starts. A third clock_gate passes scan_clk under scan_mode,
 which holds the other two off, and one clock_or of three legs drives the core
-tree root. The select flops are non-scan flops inside the mux wrapper. A core reset
+tree root. The clock_or is a NOR3 and a strong inverter, and the core tree is
+built of inverters, so that the rising and falling edges of the clock see
+matched delays and both phases of ck_a reach the flops nearly whole (see
+Beryl-FCX floorplan and clocking, section Clocks). The select flops are non-scan flops inside the mux wrapper. A core reset
 clears, asynchronously, only the side that ck_sel does not name, so the mux
 leaves a stopped clock without an edge of it, while the named clock keeps
 running and clocks every synchronous reset in the core. The cleared side
@@ -173,7 +176,7 @@ powered up open. fc_clk, line_clk and reg_clk
 each have a clock_mux to scan_clk at their root. Unit clock gates are
 kit ICG cells at the leaves of their clusters: synthesis turns the enables of
 FIFO rows, table entries and held words into gates of at least four bits, and
-the scan stage ties each gate's test enable to scan_en. Every cell on the core clock path is SLVT, and the SRAM clock pins
+the scan stage ties each gate's test enable to scan_en. Every cell on the core clock path ahead of the unit clock gates is SLVT, the gates take the flavour that repair gives them, and the SRAM clock pins
 hang on the register tree.
 
 Resets
@@ -222,7 +225,7 @@ line to core, per port   Gray FIFO        line_rx
 register access          four-phase       reg_port
 R_RDY requests to fc     toggle, spaced   client_tx
 R_RDY sent, to core      toggle           client_tx
-receive credit verdict   with its SOF     client_rx, from release 1.2
+receive credit verdict   with its SOF     client_rx
 hold and its grant       sync_2ff level   iu_decode, client_tx
 link up, sweep busy      sync_2ff level   client_tx, chain_engine
 TX_CREDIT                static           client_tx, loaded at link up only
@@ -232,6 +235,30 @@ ck_sel, resets           synchronizer     core_clocking
 Every crossing has set_max_delay of at most one ck_a period with the hold
 check removed, in every mode, so the FIFOs stay safe when the client period
 doubles.
+
+Receive credit and framing
+--------------------------
+
+The receive credit is decided at the port on fc_clk, where the R_RDY's
+launch and the SOF are seen in one domain. client_tx tells client_rx on which
+edge it launches an R_RDY (``rrdy_launch``), and client_rx sets its
+``credit`` flop on the next edge and while the link is down. An SOF with the
+link up clears it. The SOF enters the client FIFO as class SOF when the
+client held the credit and as class FREE when it did not, so the verdict
+crosses into the core with the SOF itself. rx_frame passes the class on as
+``rx_credited`` with the SOF event, and pending_data discards a frame whose
+SOF is not credited or finds no room. pending_data's own ``credit`` bit only
+spans a grant: it is set by the grant, cleared by the credited SOF, and holds
+back the next grant, so the client never holds two.
+
+rx_frame closes a frame that the writer keeps with an END event when an SOF
+or a link-down marker cuts it, and takes the SOF at the head one cycle later.
+A frame that the writer does not keep (sent without credit, or dropped by a
+reset or the sweep) needs no END, so the next SOF starts its frame at once.
+The writer's frame flag (``rx_kept``) trails the SOF by two cycles, so a
+frame whose SOF is still in the event register counts as kept. With this
+rule the framer keeps up with cut frames on both ports at full rate, and at
+a refill a client FIFO holds at most three words behind its head.
 
 Response latency
 ----------------

@@ -52,14 +52,17 @@ puts [format "core sinks: %d, centre at (%.1f, %.1f) um" $count [expr {$sum_x / 
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-proc rise_at {name} {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
+proc arrival_at {name edge} {
+    set arrival [get_property [get_pins $name] arrival_max_$edge]
     if {$arrival eq "" || abs($arrival) > 1e9} { return "" }
     return $arrival
 }
 
+# The sink's rising edge is followed up the tree. Ahead of an inverting stage the same edge of the source is a
+# falling one.
 set stages {}
 set iterm $latest
+set edge rise
 while {1} {
     set net [$iterm getNet]
     set driver ""
@@ -77,15 +80,16 @@ while {1} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     lassign [$driver getAvgXY] found x y
-    set output_arrival [rise_at [pin_name $driver]]
+    set output_arrival [arrival_at [pin_name $driver] $edge]
     lappend stages [list [$inst getName] $master $output_arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[regexp {^(INV|NOR|NAND)} $master]} { set edge [expr {$edge eq "rise" ? "fall" : "rise"}] }
     set next ""
     set next_arrival -1e9
     foreach input [$inst getITerms] {
         if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
         set pin [[$input getMTerm] getName]
         if {[string match ICG* $master] && $pin ne "CLK"} continue
-        set arrival [rise_at [pin_name $input]]
+        set arrival [arrival_at [pin_name $input] $edge]
         if {$arrival ne "" && $arrival <= $output_arrival && $arrival > $next_arrival} {
             set next $input
             set next_arrival $arrival

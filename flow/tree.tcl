@@ -15,71 +15,146 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# CLOCK TREE
-# SLVT buffers on M5 wires. The skew bound keeps the builder from trading skew for slack. The slew aim at the
-# clock pins is for the slow corner, where edges are about a third slower than at the typical corner that
-# holds them to 60 ps.
-set_wire_rc -clock -layer M5
-set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $tree_buffers -max_skew 40 -max_sink_slew 70
+# CLOCK PORTS OF THE CORE
+# The mux cells stand in the chain-state channel 24 um from the ck_a, ck_b and scan_clk pins. Each pin gets one
+# SLVT buffer beside the cell that it feeds, where the tree builder had put two inverters (46 ps) on ck_a and
+# ck_b. The scan_clk buffer also drives the long net to the fc, line and reg root muxes.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {ck_a ck_b scan_clk} cell {u_cut_a u_cut_b u_gate_scan} {
+    set target [$block findInst u_clocking.$cell.u_cell]
+    set location [lmap value [$target getLocation] { expr {double($value) / $dbu} }]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $port] -location $location \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port
+    foreach iterm [[$block findNet $port] getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+    }
+}
 
-# Each SRAM joins the nearest branch net of the core tree, one level above the leaves, with no clock gate
-# between it and the root. A SRAM clock pin on a leaf net came 30 ps after the flops of that leaf, the latest
-# arrivals of the tree, since the macro adds its own load to the leaf buffer. Each branch takes one SRAM at most.
+# CLOCK TREES
+# The core tree is built of SLVT inverters. Each pair of inverting stages cancels most of its own rise and fall
+# difference, where a buffer tree added 2 to 5 ps of low-phase loss a level and 17 ps in all at the slow corner.
+# The fc, line and reg trees keep SLVT buffers, which reach their flops earlier, so that the shift balance can
+# bring them up to the core. Both calls name their nets. The skew bound keeps the builder from trading skew for
+# slack. The slew aim at the
+# clock pins is for the slow corner, where edges are about a third slower than at the typical corner that holds
+# them to 60 ps.
+set_wire_rc -clock -layer M5
+proc output_net {name} {
+    global block
+    return [[[$block findInst $name] findITerm Y] getNet]
+}
+set port_nets {}
+foreach domain {fc line reg} {
+    lappend port_nets [[output_net u_clocking.u_${domain}_root.u_cell] getName]
+}
+set port_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets $port_nets -root_buf BUFx12_ASAP7_75t_SL -buf_list $port_cells -max_skew 40 \
+    -max_sink_slew 70
+
+set core_net [[output_net u_clocking.u_core_root.u_drive] getName]
+set tree_cells {INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [list $core_net] -root_buf INVx13_ASAP7_75t_SL -buf_list $tree_cells \
+    -max_skew 40 -max_sink_slew 70
+
+# SRAM BRANCHES
+# Each SRAM joins the nearest branch net of the core tree two levels above an ungated leaf, with no clock gate
+# between it and the root. In an inverter tree that net carries the clock as the leaves do. One level above the
+# leaves, through an inverter of its own, a SRAM came 20 to 40 ps after the flops, and the hold repair at its
+# inputs doubled. Each branch takes one SRAM at most, and a branch of the other polarity would take it through
+# an inverter.
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
 proc gated {net} {
     while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
+        set driver [tree_driver $net]
         if {$driver eq ""} { return 0 }
         set master [[$driver getInst] getMaster]
         if {[string match ICG* [$master getName]]} { return 1 }
-        if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} { return 0 }
+        if {![regexp {^(BUF|INV)} [$master getName]]} { return 0 }
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return 0
 }
 
+# Inverting tree stages between a net and the root wrapper's output.
+proc inversions {net} {
+    set count 0
+    while {$net ne "NULL"} {
+        set driver [tree_driver $net]
+        if {$driver eq "" || [string match u_clocking.* [[$driver getInst] getName]]} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match INV* $master]} {
+            incr count
+        } elseif {![string match BUF* $master]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $count
+}
+
 set branches {}
 foreach net [$block getNets] {
-    set driver ""
+    set driver [tree_driver $net]
     set flops 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             incr flops
         }
     }
-    if {!$flops || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {!$flops || $driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
     set upstream [[[$driver getInst] findITerm A] getNet]
-    set branch_driver ""
-    foreach iterm [$upstream getITerms] {
-        if {[$iterm isOutputSignal]} { set branch_driver $iterm }
-    }
-    if {$branch_driver eq "" || ![string match BUF* [[[$branch_driver getInst] getMaster] getName]]} continue
+    set branch_driver [tree_driver $upstream]
+    if {$branch_driver eq "" || ![regexp {^(BUF|INV)} [[[$branch_driver getInst] getMaster] getName]]} continue
     if {[clock_domain [[$driver getInst] findITerm A]] ne "core" || [gated $upstream]} continue
-    dict set branches [$upstream getName] [[$branch_driver getInst] getLocation]
+    set upstream [[[$branch_driver getInst] findITerm A] getNet]
+    set branch_driver [tree_driver $upstream]
+    if {$branch_driver eq "" || ![regexp {^(BUF|INV)} [[[$branch_driver getInst] getMaster] getName]]} continue
+    dict set branches [$upstream getName] [list [[$branch_driver getInst] getLocation] [expr {[inversions $upstream] % 2}]]
 }
 if {![dict size $branches]} {
     puts "FLOW FAIL clock: no branch net of ungated leaves on the core tree for the SRAMs"
     exit 1
 }
+set sram_inverter INVx13_ASAP7_75t_SL
 foreach pin $sram_clocks {
-    lassign [[$pin getInst] getLocation] x y
+    set sram [$pin getInst]
+    lassign [$sram getLocation] x y
     set best ""
     set distance 1e18
-    dict for {name location} $branches {
-        set d [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    dict for {name branch} $branches {
+        lassign [lindex $branch 0] branch_x branch_y
+        set d [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
         if {$d < $distance} {
             set distance $d
             set best $name
         }
     }
-    $pin connect [$block findNet $best]
+    if {[lindex [dict get $branches $best] 1]} {
+        set name clock_sram_[string map {. _} [$sram getName]]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $sram_inverter] $name]
+        set sram_net [odb::dbNet_create $block ${name}_net]
+        $sram_net setSigType CLOCK
+        [$inverter findITerm A] connect [$block findNet $best]
+        [$inverter findITerm Y] connect $sram_net
+        $pin connect $sram_net
+        lassign [lindex [dict get $branches $best] 0] driver_x driver_y
+        $inverter setLocation $driver_x $driver_y
+        $inverter setPlacementStatus PLACED
+        puts "clock: [$sram getName] on $best through $name"
+    } else {
+        $pin connect [$block findNet $best]
+        puts "clock: [$sram getName] on $best"
+    }
     dict unset branches $best
-    puts "clock: [[$pin getInst] getName] on $best"
 }
+global_connect
+detailed_placement
+check_placement -verbose
 
 save_stage tree

@@ -6,10 +6,13 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $macro_lef
-foreach lib [kit_libraries $::env(PROCESS)] {
-    read_liberty $lib
+set corner $::env(CORNER)
+set corner_processes {slow SS typical TT fast FF}
+define_corners $corner
+foreach lib [kit_libraries [dict get $corner_processes $corner]] {
+    read_liberty -corner $corner $lib
 }
-read_liberty $macro_lib
+read_liberty -corner $corner $macro_lib
 
 # LAYOUT
 # The extracted wires reach the timer through a SPEF file.
@@ -19,4 +22,5 @@ write_spef $::env(SPEF)
 read_spef $::env(SPEF)
 
 # No constraints are read, so every arc is timed from an ideal edge at the ports, as the testbench drives them.
-write_sdf -divider . -digits 4 -no_timestamp -no_version $::env(SDF)
+# The kit's time unit is the picosecond, so four digits give a tenth of a femtosecond, finer than the simulation.
+write_sdf -corner $corner -divider . -digits 4 -no_timestamp -no_version $::env(SDF)

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module clock_switch_netlist_tb;
   import fcx_tb_pkg::*;
@@ -7,8 +7,10 @@ module clock_switch_netlist_tb;
 
   localparam realtime RESET_TIME = 200.0;     // all four resets asserted from power-up
   localparam int STEPS = 3;
-  localparam int SHOWN_FAULTS = 10;
+  localparam int SHOWN_FAULTS = 5;
   localparam realtime CK_A_START = 0.113;
+  localparam realtime CK_A_PERIOD = 0.941176;
+  localparam realtime SWITCH_MARGIN = 0.005;
 
   // CLOCKS AND RESETS
   logic ck_a;
@@ -22,8 +24,8 @@ module clock_switch_netlist_tb;
   logic line_rst_n;
   logic reg_rst_n;
 
-  realtime ck_a_period = 0.941;
-  realtime ck_b_period = 1.882;
+  realtime ck_a_period = CK_A_PERIOD;
+  realtime ck_b_period = 2 * CK_A_PERIOD;
   realtime fc_period;
 
   // PORTS
@@ -147,29 +149,25 @@ module clock_switch_netlist_tb;
   // CLOCK GENERATION
   // Both PLLs run throughout. ck_b rises and falls 235 ps into a low phase of ck_a, so any time in which both
   // legs of the mux pass their clock shows at the root as a low phase of about 235 ps.
-  function automatic realtime high_phase(realtime period);
-    return $floor(period * 500.0) / 1000.0;
-  endfunction
-
   initial begin
     ck_a = 0;
     #(CK_A_START);
     forever begin
       ck_a = 1;
-      #(high_phase(ck_a_period));
+      #(ck_a_period / 2);
       ck_a = 0;
-      #(ck_a_period - high_phase(ck_a_period));
+      #(ck_a_period / 2);
     end
   end
 
   initial begin
     ck_b = 0;
-    #(CK_A_START + high_phase(ck_a_period) + 0.235);
+    #(CK_A_START + CK_A_PERIOD / 2 + 0.235);
     forever begin
       ck_b = 1;
-      #(high_phase(ck_b_period));
+      #(ck_b_period / 2);
       ck_b = 0;
-      #(ck_b_period - high_phase(ck_b_period));
+      #(ck_b_period / 2);
     end
   end
 
@@ -178,9 +176,9 @@ module clock_switch_netlist_tb;
     #0.531;
     forever begin
       fc_clk = 1;
-      #(high_phase(fc_period));
+      #(fc_period / 2);
       fc_clk = 0;
-      #(fc_period - high_phase(fc_period));
+      #(fc_period / 2);
     end
   end
 
@@ -207,21 +205,25 @@ module clock_switch_netlist_tb;
   end
 
   // CLOCK PROBES
-  // Probe 0 is the output of the core clock OR, the others are the leaf pins that clock_leaves reads.
+  // Probe 0 is the output of the core clock root, the others are the leaf pins that clock_leaves reads.
   localparam int PROBES = LEAVES + 1;
 
+  wire root_clock;
   wire [LEAVES-1:0] leaf_clock;
-  clock_leaves leaves (.leaf_clock(leaf_clock));
+  clock_leaves leaves (.root_clock(root_clock), .leaf_clock(leaf_clock));
 
-  wire root_clock = dut.\u_clocking.u_core_root.u_cell .Y;
   wire [PROBES-1:0] probe = {leaf_clock, root_clock};
 
   string step_name [STEPS] = '{"on ck_a after the reset", "switched to ck_b", "switched back to ck_a"};
   realtime limit;
-  bit literal;
   bit checking;
   int step;
   int phase_faults;
+  int shown_faults [STEPS];
+  int switch_faults;
+  int short_phases [STEPS][2];                // under the limit, at the root and at the leaves
+  realtime shortest_phase;
+  string shortest_where;
   longint root_edges;
   realtime switched_at;
   logic last_level [PROBES];
@@ -235,14 +237,25 @@ module clock_switch_netlist_tb;
   realtime lag [PROBES];                      // rising edge behind the rising edge of ck_a
 
   function automatic string probe_name(int index);
-    return index == 0 ? "core clock root u_clocking.u_core_root.u_cell/Y" : leaf_name(index - 1);
+    return index == 0 ? {"core clock root ", ROOT_NAME} : leaf_name(index - 1);
   endfunction
 
+  function automatic real ps(realtime length);
+    return length * 1000.0;
+  endfunction
+
+  // Phase lengths are taken to the femtosecond, the time precision, so that a phase of exactly half a ck_a
+  // period is not failed on the rounding of a subtraction.
+  function automatic realtime since(realtime moment);
+    return $floor(($realtime - moment) * 1.0e6 + 0.5) / 1.0e6;
+  endfunction
+
+  // The limit stays half the nominal period when +ck_a_period=NS moves the generator off it.
   initial begin
     real value;
-    limit = 0.4695;
-    if ($value$plusargs("min_phase_ns=%f", value)) limit = value;
-    literal = $test$plusargs("literal");
+    limit = CK_A_PERIOD / 2;
+    if ($value$plusargs("ck_a_period=%f", value)) ck_a_period = value;
+    shortest_phase = 1000;
     foreach (last_edge[index]) begin
       last_level[index] = 1'bx;
       last_edge[index] = 0;
@@ -254,29 +267,39 @@ module clock_switch_netlist_tb;
         phases[index][at] = 0;
       end
     end
+    foreach (short_phases[at, place]) short_phases[at][place] = 0;
+    foreach (shown_faults[at]) shown_faults[at] = 0;
     foreach (handover_low[at]) handover_low[at] = 0;
     foreach (lag[index]) lag[index] = -1;
   end
 
+  // The first few faults of each stage are shown.
   function automatic void phase_fault(string text);
     phase_faults++;
-    if (phase_faults <= SHOWN_FAULTS) $display("PHASE FAULT %0.3f ns, %s: %s", $realtime, step_name[step], text);
+    shown_faults[step]++;
+    if (shown_faults[step] <= SHOWN_FAULTS)
+      $display("PHASE FAULT %0.3f ns, %s: %s", $realtime, step_name[step], text);
   endfunction
 
-  // The rise and fall delays of the clock path stretch one phase of ck_a and shorten the other at every pin. A
-  // pin's ck_a phases before the first switch are its reference, so from the first switch on a phase fails where
-  // it is under the limit and also more than 5 ps under the reference. A literal run takes the limit alone.
-  function automatic realtime allowed(int index, logic level);
+  // A pin's ck_a phases before the first switch are its reference. From the first switch on, a phase that is
+  // under the limit and also more than SWITCH_MARGIN under the reference is laid to the switch.
+  function automatic void switch_check(int index, logic level, realtime length);
     realtime steady;
-    if (literal) return limit;
+    realtime allowed;
     steady = level ? steady_high[index] : steady_low[index];
-    return steady - 0.005 < limit ? steady - 0.005 : limit;
+    allowed = steady - SWITCH_MARGIN < limit ? steady - SWITCH_MARGIN : limit;
+    if (length >= allowed) return;
+    switch_faults++;
+    if (switch_faults <= SHOWN_FAULTS)
+      $display("SWITCH FAULT %0.3f ns, %s: %s %s phase of %0.3f ps, under %0.3f ps", $realtime, step_name[step],
+               probe_name(index), level ? "high" : "low", ps(length), ps(allowed));
   endfunction
 
-  // A phase counts when it starts and ends on a known level. While the check runs, an unknown level is a fault.
+  // Every phase that starts and ends on a known level while the check runs is judged against the limit as it
+  // stands. While the check runs, an unknown level is a fault.
   function automatic void clock_edge(int index, logic level);
     realtime length;
-    length = $realtime - last_edge[index];
+    length = since(last_edge[index]);
     if (checking && $isunknown(level)) begin
       phase_fault($sformatf("%s goes to %b", probe_name(index), level));
     end else if (checking && !$isunknown(last_level[index]) && level !== last_level[index]) begin
@@ -285,12 +308,20 @@ module clock_switch_netlist_tb;
       if (!last_level[index] && length < shortest_low[index][step]) shortest_low[index][step] = length;
       if (index == 0 && !last_level[index] && step > 0 && $realtime - switched_at < 50 && length > handover_low[step])
         handover_low[step] = length;
-      if (step > 0 && length < allowed(index, last_level[index]))
-        phase_fault($sformatf("%s %s phase of %0.3f ns, under %0.4f ns", probe_name(index),
-                              last_level[index] ? "high" : "low", length, allowed(index, last_level[index])));
+      if (length < limit) begin
+        short_phases[step][index > 0]++;
+        phase_fault($sformatf("%s %s phase of %0.3f ps, under %0.3f ps", probe_name(index),
+                              last_level[index] ? "high" : "low", ps(length), ps(limit)));
+        if (length < shortest_phase) begin
+          shortest_phase = length;
+          shortest_where = $sformatf("%s phase of %s, %s", last_level[index] ? "high" : "low", probe_name(index),
+                                     step_name[step]);
+        end
+      end
+      if (step > 0) switch_check(index, last_level[index], length);
     end
     if (checking && step == 0 && level === 1'b1)
-      lag[index] = ((longint'(($realtime - CK_A_START) * 1000) % longint'(ck_a_period * 1000))) / 1000.0;
+      lag[index] = (longint'(($realtime - CK_A_START) * 1.0e6) % longint'(ck_a_period * 1.0e6)) / 1.0e6;
     if (index == 0 && level === 1'b1) root_edges++;
     last_level[index] = level;
     last_edge[index] = $realtime;
@@ -298,6 +329,17 @@ module clock_switch_netlist_tb;
 
   for (genvar index = 0; index < PROBES; index++) begin : monitor
     always @(probe[index]) clock_edge(index, probe[index]);
+  end
+
+  // The generator's own ck_a is measured as well, so that a short phase is never the testbench's.
+  realtime source_high = 1000;
+  realtime source_low = 1000;
+  realtime source_edge;
+
+  always @(ck_a) begin
+    if (checking && ck_a === 1'b0 && since(source_edge) < source_high) source_high = since(source_edge);
+    if (checking && ck_a === 1'b1 && since(source_edge) < source_low) source_low = since(source_edge);
+    source_edge = $realtime;
   end
 
   // A pin that ran steadily on ck_a shows a high and a low phase that add up to the period. A gated leaf that saw
@@ -313,8 +355,8 @@ module clock_switch_netlist_tb;
       total = shortest_high[index][0] + shortest_low[index][0];
       referenced[index] = phases[index][0] >= 2 && total < ck_a_period + 0.005;
       if (phases[index][0] >= 2 && total < ck_a_period - 0.005)
-        phase_fault($sformatf("%s not steady on ck_a, shortest high %0.3f ns and low %0.3f ns", probe_name(index),
-                              shortest_high[index][0], shortest_low[index][0]));
+        phase_fault($sformatf("%s not steady on ck_a, shortest high %0.3f ps and low %0.3f ps", probe_name(index),
+                              ps(shortest_high[index][0]), ps(shortest_low[index][0])));
       if (!referenced[index]) continue;
       steady_high[index] = shortest_high[index][0];
       steady_low[index] = shortest_low[index][0];
@@ -336,7 +378,7 @@ module clock_switch_netlist_tb;
     #(200 * period);
     edges = root_edges - edges;
     if (edges < 190 || edges > 210)
-      board.error($sformatf("%s: %0d rising edges at the core clock root in 200 periods of %0.3f ns", what, edges,
+      board.error($sformatf("%s: %0d rising edges at the core clock root in 200 periods of %0.6f ns", what, edges,
                             period));
   endtask
 
@@ -465,17 +507,16 @@ module clock_switch_netlist_tb;
         low_at = index;
       end
     end
-    $display("%s: root shortest high %0.3f ns, low %0.3f ns in %0d phases%s", step_name[at], shortest_high[0][at],
-             shortest_low[0][at], phases[0][at], at ? $sformatf(", low phase at the handover %0.3f ns",
-             handover_low[at]) : "");
-    $display("%s: leaves shortest high %0.3f ns at %s", step_name[at], leaf_high, probe_name(high_at));
-    $display("%s: leaves shortest low %0.3f ns at %s", step_name[at], leaf_low, probe_name(low_at));
+    $display("%s: root shortest high %0.3f ps, low %0.3f ps in %0d phases%s", step_name[at],
+             ps(shortest_high[0][at]), ps(shortest_low[0][at]), phases[0][at],
+             at ? $sformatf(", low phase at the handover %0.3f ps", ps(handover_low[at])) : "");
+    $display("%s: leaves shortest high %0.3f ps at %s", step_name[at], ps(leaf_high), probe_name(high_at));
+    $display("%s: leaves shortest low %0.3f ps at %s", step_name[at], ps(leaf_low), probe_name(low_at));
     $display("%s: %0d of %0d leaf probes clocked", step_name[at], clocked, LEAVES);
+    $display("%s: %0d phases under %0.3f ps at the root, %0d at the leaves", step_name[at], short_phases[at][0],
+             ps(limit), short_phases[at][1]);
     if (phases[0][at] < 100) board.error($sformatf("%s: only %0d phases at the core clock root", step_name[at],
                                                    phases[0][at]));
-    if (at == 0 && (steady_low[0] < limit || steady_high[0] < limit))
-      $display("note: ck_a itself reaches the root with a high phase of %0.3f ns and a low phase of %0.3f ns",
-               steady_high[0], steady_low[0]);
   endfunction
 
   // With the layout's delays the root lags ck_a and every leaf lags the root. The lag is taken against the
@@ -490,10 +531,17 @@ module clock_switch_netlist_tb;
       if (lag[index] - lag[0] < least) least = lag[index] - lag[0];
       if (lag[index] - lag[0] > most) most = lag[index] - lag[0];
     end
-    $display("rising edges on ck_a: the root %0.3f ns behind ck_a, the leaves %0.3f to %0.3f ns behind the root",
-             lag[0], least, most);
+    $display("rising edges on ck_a: the root %0.3f ps behind ck_a, the leaves %0.3f to %0.3f ps behind the root",
+             ps(lag[0]), ps(least), ps(most));
     if ($test$plusargs("delays") && (lag[0] < 0.02 || least < 0.02))
       board.error("the clock path shows no delays, though the run was to have the layout's");
+  endfunction
+
+  // The limit is judged on the generator's ck_a too, which must meet it exactly.
+  function automatic void report_source();
+    $display("ck_a at the testbench: shortest high %0.3f ps, low %0.3f ps", ps(source_high), ps(source_low));
+    if (source_high < limit || source_low < limit)
+      board.error($sformatf("the testbench's ck_a has a phase under %0.3f ps", ps(limit)));
   endfunction
 
   // SEQUENCE
@@ -545,13 +593,19 @@ module clock_switch_netlist_tb;
     expect_core_period(ck_a_period, step_name[2]);
     traffic(step_name[2]);
 
+    report_source();
     report_lags();
     for (int at = 0; at < STEPS; at++) report_step(at);
-    if (phase_faults > SHOWN_FAULTS) $display("PHASE FAULT: %0d in all", phase_faults);
+    if (phase_faults > 0) $display("PHASE FAULT: %0d in all", phase_faults);
+    $display("switch check: %s, %0d phases after a switch more than %0.0f ps under ck_a's own at the pin",
+             switch_faults ? "fail" : "pass", switch_faults, ps(SWITCH_MARGIN));
     if (board.errors == 0 && phase_faults == 0)
-      $display("CLOCK SWITCH NETLIST PASS: limit %0.4f ns, %0d probes", limit, PROBES);
+      $display("CLOCK SWITCH NETLIST PASS: every phase at least %0.3f ps at the root and %0d leaf probes", ps(limit),
+               LEAVES);
     else
-      $error("CLOCK SWITCH NETLIST FAIL: %0d phase faults, %0d bench errors", phase_faults, board.errors);
+      $error("CLOCK SWITCH NETLIST FAIL: %0d phase faults, %0d bench errors%s", phase_faults, board.errors,
+             shortest_phase < limit ? $sformatf("; shortest phase %0.3f ps, the %s", ps(shortest_phase),
+             shortest_where) : "");
     $finish;
   end
 

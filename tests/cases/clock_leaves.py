@@ -6,7 +6,7 @@ from collections import defaultdict
 # probes: every SRAM clock pin and one flop on each of a spread of leaf nets, half of them behind unit clock gates.
 netlist, output = sys.argv[1:3]
 flops_wanted = 40
-root_cell = "u_clocking.u_core_root.u_cell"
+root_cells = ("u_clocking.u_core_root.u_drive", "u_clocking.u_core_root.u_cell")
 
 with open(netlist) as source:
     text = source.read()
@@ -25,6 +25,8 @@ for master, name, body in instance.findall(text):
     for pin, net in pins.items():
         loads[net].append((name, pin))
 
+# The root is the wrapper's output cell: its inverter, or a single cell where the wrapper has one.
+root_cell = next((name for name in root_cells if name in cells), root_cells[-1])
 if root_cell not in cells or "Y" not in cells[root_cell][1]:
     sys.exit(f"no {root_cell} with an output Y in {netlist}")
 root_net = cells[root_cell][1]["Y"]
@@ -75,11 +77,12 @@ if len(memories) != 8 or len(chosen) < flops_wanted:
     sys.exit(f"{len(memories)} SRAM clock pins and {len(chosen)} flops found on the core tree")
 
 # The package gives the probe count and names, and the module, placed in the testbench beside the netlist, reads
-# the pins.
+# the root and the leaf pins.
 with open(output, "w") as target:
     target.write(f"// Written by tests/cases/clock_leaves.py from {netlist}.\n")
     target.write("package clock_leaves_pkg;\n")
-    target.write(f"  localparam int LEAVES = {len(probes)};\n\n")
+    target.write(f"  localparam int LEAVES = {len(probes)};\n")
+    target.write(f'  localparam string ROOT_NAME = "{root_cell}/Y";\n\n')
     target.write("  function automatic string leaf_name(int index);\n")
     target.write("    case (index)\n")
     for index, (name, pin, master, net, inverted, gated) in enumerate(probes):
@@ -88,7 +91,9 @@ with open(output, "w") as target:
     target.write("    endcase\n")
     target.write("  endfunction\n")
     target.write("endpackage\n\n")
-    target.write("module clock_leaves (\n  output wire [clock_leaves_pkg::LEAVES-1:0] leaf_clock\n);\n\n")
+    target.write("module clock_leaves (\n  output wire root_clock,\n")
+    target.write("  output wire [clock_leaves_pkg::LEAVES-1:0] leaf_clock\n);\n\n")
+    target.write(f"  assign root_clock = dut.\\{root_cell} .Y;\n")
     for index, (name, pin, master, net, inverted, gated) in enumerate(probes):
         target.write(f"  assign leaf_clock[{index}] = dut.\\{name} .{pin};\n")
     target.write("\nendmodule\n")
