@@ -24,7 +24,7 @@ LAYOUT_ENV = BUILD=$(BUILD) SDC=$(MAIN_SDC)
 .PHONY: synth floorplan power scan place timing picture early check-floorplan check-floorplan-selftest \
 	check-flow-selftest equivalence equivalence-selftest ci-flow clean FORCE \
 	cts route eco final gds handoff signoff layout-checks layout-checks-selftest routed-timing \
-	clock-report clock-report-selftest clock-path drc-coverage drc-coverage-selftest scan-map scan-map-selftest ir-check ir-check-selftest
+	clock-report clock-report-selftest clock-path clock-picture drc-coverage drc-coverage-selftest scan-map scan-map-selftest ir-check ir-check-selftest
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -65,7 +65,8 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 
 # FLOORPLAN
 $(BUILD)/floorplan.inputs: FORCE | $(BUILD)/synth.v
-	$(call checksums,$(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_BASE) $(CONSTRAINTS))
+	$(call checksums,$(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/spare_cells.tcl flow/spare_plan.csv $(FLOW_BASE) \
+		$(CONSTRAINTS))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call layout,flow/floorplan.tcl,,$(BUILD)/floorplan.log)
@@ -87,7 +88,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.inputs
 
 # PLACEMENT
 $(BUILD)/place.inputs: FORCE | $(BUILD)/scan.odb
-	$(call checksums,$(BUILD)/scan.odb flow/place.tcl $(FLOW_BASE) $(CONSTRAINTS))
+	$(call checksums,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(FLOW_BASE) $(CONSTRAINTS))
 
 $(BUILD)/placed.odb: $(BUILD)/place.inputs
 	$(call layout,flow/place.tcl,,$(BUILD)/place.log)
@@ -170,20 +171,30 @@ $(BUILD)/final_timing_%.csv: $(BUILD)/final.odb flow/report_timing.tcl $(CONSTRA
 	@cat $@
 
 # CLOCK TREES
-# Insertion from each clock port to the flop and SRAM clock pins of each domain, and the skew within it, in
-# every mode at every corner, one corner a session. A session that ends without its verdict fails.
+# Insertion from each clock port to the flop and SRAM clock pins of each domain, the skew within it, and the
+# core clock's high and low phases, in every mode at every corner, one corner a session. A session that ends
+# without its verdict fails. A core phase under half a ck_a period fails the target unless signoff/pending lists
+# it under the key core_clock_phase, and a listed key fails the target once every phase holds.
 MAX_INSERTION ?= 350
 MAX_SKEW ?= 80
+PENDING = signoff/pending
 
 clock-report: $(BUILD)/final.odb
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
 		log=$(BUILD)/clock_final_$${mode}_$$corner.log; \
 		$(LAYOUT_ENV) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner STAGE=final \
 			MAX_INSERTION=$(MAX_INSERTION) MAX_SKEW=$(MAX_SKEW) $(LAYOUT) flow/clock_report.tcl > $$log 2>&1; \
-		grep -q "CLOCK PASS" $$log || status=1; grep "^clock:\|CLOCK FAIL" $$log || tail -5 $$log; \
+		grep -q "CLOCK PASS" $$log || status=1; grep "^clock:\|^phase:\|CLOCK FAIL\|CLOCK PHASE FAIL" $$log || tail -5 $$log; \
 	done; done; \
 	echo "stage,mode,corner,domain,pins,untimed,insertion_ps,earliest_ps,skew_ps" > $(BUILD)/clock_final.csv; \
 	cat $(BUILD)/clock_final_*_*.csv >> $(BUILD)/clock_final.csv; \
+	echo "stage,mode,corner,domain,clock,untimed,shortest_high_ps,high_pin,shortest_low_ps,low_pin" > $(BUILD)/clock_phase.csv; \
+	cat $(BUILD)/clock_phase_final_*_*.csv >> $(BUILD)/clock_phase.csv; \
+	short=$$(cat $(BUILD)/clock_final_*_*.log | grep -c "CLOCK PHASE FAIL"); \
+	listed=$$(grep -c "^core_clock_phase\b" $(PENDING) 2>/dev/null); \
+	if [ $$short -gt 0 ] && [ "$$listed" != 1 ]; then echo "$$short core phases under half a ck_a period"; status=1; \
+	elif [ $$short -gt 0 ]; then echo "listed miss: $$short core phases under half a ck_a period ($(PENDING))"; \
+	elif [ "$$listed" = 1 ]; then echo "$(PENDING) lists core_clock_phase, but every phase holds"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "clock trees within $(MAX_INSERTION) ps and $(MAX_SKEW) ps"; else exit 1; fi
 
 # The stages of the path to the latest core sink at the slow corner, with their delays and places.
@@ -191,12 +202,24 @@ clock-path: $(BUILD)/final.odb
 	$(call layout,flow/clock_path.tcl,SDC=constraints/gfc32.sdc MODE=gfc32 CORNER=slow,$(BUILD)/clock_path.log)
 	@grep -e "^core sinks" -e "^clock path" $(BUILD)/clock_path.log
 
-# The report must fail a skew limit that no tree meets.
+# The clock path from the pins to the root and on to the latest core sink, over the core tree and the SRAMs.
+clock-picture: runs/clock_path_2_0.png
+
+runs/clock_path_2_0.png: $(BUILD)/final.odb flow/clock_picture.py flow/unit_picture.py
+	$(MAKE) clock-path
+	python3 flow/clock_picture.py $(BUILD)/final.def $(BUILD)/clock_path_gfc32_slow.csv $@ $(KIT_LEFS)
+
+# The report must fail a skew limit that no tree meets, and report phases under a limit that none meets.
 clock-report-selftest: $(BUILD)/final.odb
 	@if $(LAYOUT_ENV) MODE=gfc32 CORNER=fast STAGE=final MAX_SKEW=1 $(LAYOUT) flow/clock_report.tcl \
 		> $(BUILD)/clock_selftest.log 2>&1; then echo "the clock report passed a 1 ps skew limit"; exit 1; fi
 	@grep "CLOCK FAIL.*skew" $(BUILD)/clock_selftest.log || { echo "the clock report failed for another reason"; exit 1; }
 	@echo "the clock report fails a tight skew limit, as it must"
+	@$(LAYOUT_ENV) MODE=gfc32 CORNER=fast STAGE=final MIN_PHASE=600 $(LAYOUT) flow/clock_report.tcl \
+		> $(BUILD)/clock_phase_selftest.log 2>&1 || true
+	@grep "CLOCK PHASE FAIL gfc32 fast core: root low" $(BUILD)/clock_phase_selftest.log \
+		|| { tail -5 $(BUILD)/clock_phase_selftest.log; echo "the clock report passed a 600 ps phase limit"; exit 1; }
+	@echo "the clock report finds phases under a 600 ps limit, as it must"
 
 # SCAN CHAINS
 # The chain map for the shift simulation (chain, order, flop, domain, inversion) is traced from the final layout.
@@ -254,14 +277,41 @@ drc-coverage-selftest:
 		|| { cat $(BUILD)/drc_marker.log; echo "the coverage report failed for another reason"; exit 1; }
 	@echo "the coverage report fails a run with markers, as it must"
 
+# SPARE CELLS
+# Each unit's cluster, its flops' clocks and chains, on the placed layout or with SPARE_STAGE=final on the final one.
+.PHONY: check-spares check-spares-selftest spare-count
+SPARE_STAGE ?= placed
+
+check-spares: $(BUILD)/$(SPARE_STAGE).odb
+	LAYOUT=$< $(LAYOUT) flow/check_spares.tcl > $(BUILD)/check_spares_$(SPARE_STAGE).log 2>&1 \
+		|| { grep "SPARES FAIL" $(BUILD)/check_spares_$(SPARE_STAGE).log || tail -5 $(BUILD)/check_spares_$(SPARE_STAGE).log; exit 1; }
+	@grep -e "^spare flop" -e "SPARES PASS" $(BUILD)/check_spares_$(SPARE_STAGE).log
+
+# The check must fail on spares moved off their clock, a missing cell and a cleared dont_touch.
+check-spares-selftest: $(BUILD)/placed.odb
+	$(call layout,tests/cases/bad_spares.tcl,,$(BUILD)/bad_spares.log)
+	@if LAYOUT=$(BUILD)/bad_spares.odb $(LAYOUT) flow/check_spares.tcl > $(BUILD)/check_spares_bad.log 2>&1; \
+		then echo "the spare check passed the bad spares"; exit 1; fi
+	@for fault in gated domain chain cluster dont-touch; do \
+		grep -q "SPARES FAIL $$fault" $(BUILD)/check_spares_bad.log \
+			|| { echo "the spare check missed the $$fault fault"; exit 1; }; done
+	@grep "SPARES FAIL" $(BUILD)/check_spares_bad.log
+	@echo "the spare check fails on the bad spares, as it must"
+
+# The two ECOs of release 1.x against the clusters, from the counts in runs/eco_spare_needs.csv.
+spare-count:
+	python3 flow/spare_count.py runs/eco_spare_needs.csv flow/spare_plan.csv
+
 # LAYOUT CHECKS
 # The project's own checks on the final layout, and each seen to fail on a bad input.
 layout-checks: $(BUILD)/final.odb
 	CHECK=placed LAYOUT=$(BUILD)/final.odb $(LAYOUT) flow/check_floorplan.tcl
+	$(MAKE) check-spares SPARE_STAGE=final
 	$(MAKE) clock-report scan-map ir-check
 	$(MAKE) scan-shift reset-xcheck clock-switch-netlist NETLIST=$(BUILD)/final.v CHAIN_MAP=$(BUILD)/scan_chains.csv
 
-layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest clock-report-selftest scan-map-selftest ir-check-selftest
+layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest check-spares-selftest clock-report-selftest scan-map-selftest \
+	ir-check-selftest
 	$(MAKE) scan-shift-selftest reset-xcheck-selftest clock-switch-netlist-selftest NETLIST=$(BUILD)/final.v \
 		CHAIN_MAP=$(BUILD)/scan_chains.csv
 	$(call layout,tests/cases/bad_routing.tcl,,$(BUILD)/bad_routing.log)
@@ -364,6 +414,8 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow-selftest
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-spares
+	$(MAKE) check-spares-selftest
 	$(MAKE) equivalence
 	$(MAKE) equivalence-selftest
 	$(MAKE) early

@@ -83,6 +83,8 @@ def scan_enable_tree(netlist):
 def kind_of(name, master, hold_stage, scan_tree):
     if master.startswith("fakeram"):
         return "SRAM macros"
+    if name.startswith("spare_"):
+        return "Spare flops" if master.startswith("SDF") else "Spare gates and ties"
     if master.startswith("TAPCELL"):
         return "Tap and end cells"
     if master.startswith("DECAP"):
@@ -97,8 +99,12 @@ def kind_of(name, master, hold_stage, scan_tree):
         return "Non-scan flops, reset synchronizers"
     if name.startswith("clockgate"):
         return "Unit clock gates (ICG)"
-    if name.startswith("u_clocking.u_") and name.endswith(("u_cell", "u_select_inverter")):
+    if name.startswith("u_clocking.u_") and name.endswith(("u_cell", "u_drive", "u_select_inverter")):
         return "Clock wrapper cells (gates, muxes, OR)"
+    if name.startswith(("ck_a_port_buffer", "ck_b_port_buffer", "scan_clk_port_buffer")):
+        return "Core clock port buffers"
+    if name.startswith("clock_sram_"):
+        return "SRAM clock inverters"
     if name.startswith("clkbuf_"):
         inverter = master.startswith(("INV", "CKINV"))
         return "Clock tree inverters" if inverter else "Clock tree buffers"
@@ -128,9 +134,13 @@ ORDER = [
     "Non-scan flops, reset synchronizers",
     "Unit clock gates (ICG)",
     "Clock wrapper cells (gates, muxes, OR)",
+    "Core clock port buffers",
     "Clock tree buffers",
     "Clock tree inverters",
+    "SRAM clock inverters",
     "Shift-balance buffers",
+    "Spare flops",
+    "Spare gates and ties",
 ] + [f"Hold buffers, {stage}" for _, stage in STAGES if stage] + [
     "Hold buffers, unknown stage",
     "Placement repair (rebuffer), scan_en tree",

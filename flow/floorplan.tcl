@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The cells of the clock wrappers keep the SLVT size that the RTL gives them. Repair would otherwise resize
 # them or swap their flavour like any other cell, and every cell ahead of the core tree must stay SLVT.
 foreach inst [$block getInsts] {
-    if {[string match {u_clocking.u_*.u_cell} [$inst getName]]} {
+    if {[string match {u_clocking.u_*.u_cell} [$inst getName]] || [string match {u_clocking.u_*.u_drive} [$inst getName]]} {
         $inst setDoNotTouch 1
         puts "clock cell: [$inst getName] [[$inst getMaster] getName]"
     }
@@ -120,4 +120,5 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # PINS
 source flow/pins.tcl
 
+source flow/spare_cells.tcl
 save_stage floorplan
