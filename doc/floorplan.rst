@@ -155,28 +155,32 @@ the tap distance.
 Clocks
 ------
 
-The core clock is built from three gated legs and one OR at the tree root:
+The core clock is built from three gated legs and a NOR and inverter pair at
+the tree root:
 
-==================================  ==================  ==================
-Cell                                Instance            Job
-==================================  ==================  ==================
-AO22x2 and INVx2, SLVT              u_cut_a, u_cut_b    ck_a and ck_b held low
-                                                        on the side a core
-                                                        reset clears
-ICGx2_ASAP7_75t_SL                  u_gate_a            ck_a leg
-ICGx2_ASAP7_75t_SL                  u_gate_b            ck_b leg
-ICGx2_ASAP7_75t_SL                  u_gate_scan         scan_clk leg
-OR3x4_ASAP7_75t_SL                  clock_or            core tree root
-AO22x2 and INVx2, SLVT              clock_mux (3)       fc, line and reg
-                                                        roots to scan_clk
-ICGx2 to ICGx8DC, 1,362             inferred            unit clock gates
-==================================  ==================  ==================
+==================================  ========================  ==================
+Cell                                Instance                  Job
+==================================  ========================  ==================
+BUFx12f, SLVT                       ck_a, ck_b and scan_clk   port buffers beside
+                                    port buffers              the mux cells
+AO22x2 and INVx2, SLVT              u_cut_a, u_cut_b          ck_a and ck_b held
+                                                              low on the side a
+                                                              core reset clears
+ICGx2_ASAP7_75t_SL                  u_gate_a                  ck_a leg
+ICGx2_ASAP7_75t_SL                  u_gate_b                  ck_b leg
+ICGx2_ASAP7_75t_SL                  u_gate_scan               scan_clk leg
+NOR3x2 and INVx13, SLVT             clock_or                  core tree root
+AO22x2 and INVx2, SLVT              clock_mux (3)             fc, line and reg
+                                                              roots to scan_clk
+ICGx2 to ICGx8DC, 1,362             inferred                  unit clock gates
+==================================  ========================  ==================
 
 The ck_a and ck_b gates are enabled by the cross-coupled select
 synchronizer, and their test enables are tied off, so that scan_en can
 never run them beside scan_clk. The scan leg opens with scan_mode. Every cell
 of the clock wrappers is held against repair from the floorplan on, so that
-none is resized or given another flavour.
+none is resized or given another flavour. The unit clock gates take the
+size and flavour that the tree builder and repair give them.
 
 Synthesis turns the register enables into clock gates at the leaves: 1,362
 gates drive 18,635 bits, about 14 flops each. They come out of synthesis
@@ -184,85 +188,72 @@ with the test enable tied low, and the scan stage joins every one of them to
 scan_en, so shift clocks every flop. The floorplan check fails on a gate
 whose SE does not follow scan_en.
 
-The trees are built in gfc32 with SLVT buffers (BUFx4, BUFx6f, BUFx8 and
-BUFx12), a BUFx12 root, clock wires priced on M5 and a 40 ps skew bound, so
-that the builder does not trade skew for slack:
+The core clock must keep both phases of ck_a at half a period, so its rising
+and falling edges must see matched delays all the way to the flops. An OR3
+cell falls through three PMOS in series inside its first stage, so the root
+is a NOR3x2 that loads only an INVx13, and the core tree is built of SLVT
+inverters, whose stages cancel their own rise and fall difference in pairs.
+The trees are built in gfc32 with clock wires priced on M5 and a 40 ps skew
+bound, so that the builder does not trade skew for slack:
 
-- one tree for the core behind the OR, reaching every core flop through the
-  unit clock gates at its leaves,
+- one tree for the core behind the root, of INVx6 to INVx13 with an INVx13
+  root, reaching every core flop through the unit clock gates at its leaves,
 - the SRAM clock pins are cut off before the tree is built and then each
-  joined to the nearest branch net one level above the leaves, with no clock
-  gate between it and the root, one SRAM a branch. On a leaf net a SRAM came
-  about 30 ps after that leaf's flops and was the latest pin of the tree,
-- trees for fc_clk, line_clk and reg_clk behind their muxes,
-- in shift, one BUFx2 on scan_clk's branch to each port mux brings the mean
-  arrival at the fc, line and reg flops up to that of the core flops,
+  joined to the nearest branch net two levels above an ungated leaf, which
+  carries the clock as the leaves do, one SRAM a branch. One level up, the
+  net carries the inverted clock, and an SRAM behind its own inverter there
+  came 20 to 40 ps after the flops and doubled the hold repair at its
+  inputs,
+- trees of SLVT buffers (BUFx4 to BUFx12) for fc_clk, line_clk and reg_clk
+  behind their muxes, built in a call of their own before the core's. As
+  inverter trees they reached their flops 30 ps after the core in shift,
+- one BUFx12f at each of the ck_a, ck_b and scan_clk pins, placed by the
+  mux cells. The builder had put two inverters on the 24 um nets from ck_a
+  and ck_b to the mux,
+- in shift, BUFx2 cells on scan_clk's branch to each port mux bring the
+  mean arrival at the fc, line and reg flops up to that of the core flops,
 - after the tree the SDC is read again, so the port budgets follow it, and
   setup and hold are repaired before routing and once more in each mode on
   the routed layout.
 
 The clock report holds each domain, in every mode at every corner, to 350 ps
-of insertion from the clock port and 80 ps of skew. On the final layout the
-core's worst is 342.4 ps in gfc32 at the slow corner, with 34.9 ps of skew
-(run ``final_signoff``).
+of insertion from the clock port and 80 ps of skew, and gives the core
+clock's shortest high and low phase at the root and over every core clock
+pin. On the 2.0 layout the core's worst insertion is 347.7 ps in gfc16 at
+the slow corner, with 38.8 ps of skew, and the shortest phase is 465.7 ps,
+4.9 ps under half a ck_a period, a listed miss (runs/clock_path_2_0.rst).
 
 Insertion margin
 ~~~~~~~~~~~~~~~~
 
-The core tree reaches its latest sink, a flop of the chain engine's write
-buffer under the chain-state SRAMs, in 342.4 ps at the slow corner, 7.6 ps
-inside the specification's 350 ps. ``make clock-path`` traces that path on
-the final layout in gfc32 (run ``insertion_margin``):
+The core tree reaches its latest sink, a flop of the chain engine's read
+word under the chain-state SRAMs, in 345.0 ps in gfc32 and 347.7 ps in
+gfc16 at the slow corner, 5.0 and 2.3 ps inside the specification's 350 ps.
+``make clock-path`` traces the gfc32 path on the final layout (run
+``clock_path_2_0``):
 
 ========================  =================  =======  =======  ==============
 Stage                     Cell               Delay    Arrival  Place (um)
 ========================  =================  =======  =======  ==============
-ck_a pin, port buffer     BUFx12, SLVT       32.8     32.8     (68.0, 150.3)
-clock cut (leg hold)      AO22x2, SLVT       24.7     57.6     (70.2, 149.2)
-leg gate                  ICGx2, SLVT        15.2     72.7     (69.4, 148.1)
-OR of the three legs      OR3x4, SLVT        29.6     102.3    (68.8, 147.8)
-root buffer               BUFx12, SLVT       47.5     149.8    (93.4, 66.3)
-second level              BUFx12, SLVT       40.7     190.5    (70.7, 100.0)
-third level               BUFx12, SLVT       38.6     229.1    (78.8, 95.4)
-leaf buffer               BUFx12, SLVT       59.3     288.4    (68.9, 109.8)
-unit clock gate           ICGx6p67DC, LVT    50.9     339.3    (68.6, 119.2)
-flop clock pin            SDFH               3.0      342.4    (68.0, 134.3)
+ck_a pin, port buffer     BUFx12f, SLVT      32.7     32.7     (66.7, 147.8)
+clock cut (leg hold)      AO22x2, SLVT       23.8     56.5     (67.0, 147.6)
+leg gate                  ICGx2, SLVT        19.9     76.4     (66.6, 147.3)
+NOR of the three legs     NOR3x2, SLVT       23.6     100.0    (67.1, 146.7)
+root inverter             INVx13, SLVT       12.2     112.2    (65.8, 146.7)
+twelve tree levels        INVx6 to INVx13    231.5    343.7    leaf (69.6,
+                                                               108.4)
+flop clock pin            SDFH               1.4      345.0    (74.7, 106.2)
 ========================  =================  =======  =======  ==============
 
 Each delay counts the wire into the cell and the cell itself, at the late
-derate. The ck_a pin stands at (90.6, 150.3) um, and the first delay
-includes the driver that the constraints assume at the pin. The 14,458 core
-sinks have their centre at (88.5, 65.4) um, and the root buffer stands 5 um
-from it, as the plan asks. The mux and the OR stand at
-the north edge beside the clock pins, 82 um north of the root, so the edge
-runs 82 um south to the root and then 70 um north again to this sink. The
-root buffer's stage, with its 85 um wire from the OR, costs 47.5 ps, the
-largest ahead of the leaves.
-
-Margin could come from three places:
-
-- the long net from the OR to the root, which a repeater halfway, or the
-  mux placed nearer the centre with the clock pins' nets made longer
-  instead, would shorten. The distance is the same either way, so the gain
-  is only the quadratic part of the wire delay, a few picoseconds,
-- the unit clock gates. The tree builder sized 633 of the 1,362 gates into
-  LVT or RVT cells, against the plan's SLVT clock path. An SLVT gate of the
-  same size is a few picoseconds faster,
-- the leaf buffer and gate, 110 ps together, whose load the builder chose
-  under its 40 ps skew bound.
-
-The second was tried, since it is also a departure from the plan. Each gate
-was put back on the SLVT cell of its size right after the tree was built,
-and the result judged at the tree stage before routing. The latest core
-arrival at the slow corner moved from 393.0 to 392.9 ps and the skew grew
-from 60.4 to 63.3 ps in gfc32 (run ``insertion_margin``). The latest
-arrival did not move, and the faster gates only brought the earliest sinks
-3 ps earlier. The change gave no margin, so it was not kept, and
-the gates stay as the builder sized them. The SLVT share that the check
-judges counts them as they are. The other two would move the root and the
-tree's top levels, which would need the whole tree and its hold repair to be
-built and signed off again for a few picoseconds, and the 7.6 ps of margin
-holds in every mode at every corner, so those two were left as built.
+derate, and the first includes the driver that the constraints assume at
+the pin. The margin is smaller than 1.0's 7.6 ps. The NOR and inverter pair
+costs 12 ps more than the OR3x4 on the rising edge, and the inverter tree
+runs eleven to twelve levels deep, where the buffer tree had five, because
+each inverter drives less. The tree builder balanced the core tree to
+12.7 ps of its own skew under the 40 ps bound, keeping 32 ps for routing.
+A bound of 63 ps gave 339.5 ps but more hold repair, which took the layout
+over the floorplan's 65% of placed utilization (runs/clock_path_2_0.rst).
 
 Scan chains
 -----------
@@ -410,56 +401,200 @@ layout.
 Spare cells
 -----------
 
-Release 1.1 adds a bank of spare cells in its ECO (flow/spares.tcl), so that
-a later fix can be made in metal alone. Each of the 13 units but the core
-clocking gets one cluster of eleven spares and two ties, placed in free
-sites as near the unit's centre of gravity as the rows allow, outside the
-keep-out and 2 um clear of the SRAMs. No 1.0 cell moves for them. The
-gates' inputs are tied to the cluster's low or high tie, whichever gives
-the gate its lower leakage, their outputs are left open, and they are
-dont_touch so that repair leaves them alone. The flop's data is tied low.
-It takes the clock leaf, scan enable and chain place of its unit's nearest
-scan flop on a leaf that no clock gate drives, just ahead of that flop in
-the chain, so the chains stay whole and the flop's next state is a constant
-that the equivalence check settles.
+From release 2.0 the spare cells are part of the floorplan. The floorplan
+step places them after the pins and before the power grid
+(flow/spare_cells.tcl), so that placement, the clock tree and the scan
+chains treat them like any other cell. Each of the 13 units but the core
+clocking gets one cluster of spare flops, gates and one low and one high
+tie. u_clocking gets none, because its cells must stay SLVT and are held
+against repair, so no fix there would take an RVT spare. The plan, the
+domain and the count of each kind for each unit, is kept in
+flow/spare_plan.csv, which the floorplan step, the spare check and the dry
+count all read.
 
-=======  ====================  ===========  =====
-Kind     Cell                  Per cluster  Total
-=======  ====================  ===========  =====
-flop     SDFHx1_ASAP7_75t_R    1            13
-xor2     XOR2x2_ASAP7_75t_R    1            13
-aoi21    AOI21x1_ASAP7_75t_R   1            13
-oai21    OAI21x1_ASAP7_75t_R   1            13
-nand2    NAND2x1_ASAP7_75t_R   1            13
-nor2     NOR2x1_ASAP7_75t_R    1            13
-buf      BUFx2_ASAP7_75t_R     1            13
-inv      INVx1_ASAP7_75t_R     2            26
-ties     TIELOx1, TIEHIx1      2            26
-=======  ====================  ===========  =====
+Contents
+~~~~~~~~
 
-That is 117 spares and 26 ties, 143 cells. The clusters lie within 0.6 um
-of their unit's centre:
+The gate kinds are those that the first two ECOs added most: of their 784
+cells, inverters, AND2, AO32, AO21, NOR2, OA21 and OR2 make up 58%. Every
+spare is RVT. Each gate's inputs all go to the tie at which the kit's
+typical RVT Liberty gives the gate its lower leakage, and its output is
+left open.
 
-============  ================  ==================================
-Unit          Centre (um)       Cluster (um)
-============  ================  ==================================
-u_chain       (89.97, 104.62)   (88.88, 103.41) to (91.15, 105.84)
-u_client_rx0  (8.08, 108.12)    (6.80, 106.92) to (9.07, 109.35)
-u_client_rx1  (10.51, 46.66)    (8.80, 45.36) to (13.34, 47.52)
-u_client_tx0  (50.50, 88.71)    (50.00, 87.75) to (51.35, 89.64)
-u_client_tx1  (44.57, 26.01)    (43.90, 25.11) to (45.47, 26.73)
-u_iu_decode   (57.51, 70.42)    (56.86, 69.66) to (58.21, 71.28)
-u_line_rx     (163.38, 105.98)  (162.27, 105.30) to (163.94, 106.92)
-u_line_tx     (170.66, 32.64)   (169.61, 31.86) to (171.72, 33.75)
-u_pending     (113.94, 47.03)   (112.27, 44.82) to (115.40, 48.60)
-u_recon       (121.86, 81.74)   (121.07, 81.00) to (122.96, 82.89)
-u_reg_port    (31.35, 128.07)   (30.02, 126.90) to (32.83, 129.33)
-u_resp_gen    (44.27, 62.61)    (43.58, 61.83) to (44.93, 63.45)
-u_rx_frame    (66.84, 54.31)    (66.04, 53.46) to (67.77, 55.35)
-============  ================  ==================================
+========  =====================  ====  ========  =====
+Kind      Cell                   Tie   Standard  Large
+========  =====================  ====  ========  =====
+flop      SDFHx1_ASAP7_75t_R     low   2         3
+INV       INVx1_ASAP7_75t_R      high  3         6
+AND2      AND2x2_ASAP7_75t_R     low   2         4
+AND3      AND3x1_ASAP7_75t_R     low   1         1
+AND4      AND4x1_ASAP7_75t_R     low   1         1
+NAND2     NAND2x1_ASAP7_75t_R    low   1         2
+NOR2      NOR2x1_ASAP7_75t_R     high  1         2
+OR2       OR2x2_ASAP7_75t_R      high  1         2
+AO21      AO21x1_ASAP7_75t_R     high  1         2
+AO32      AO32x1_ASAP7_75t_R     high  1         3
+OA21      OA21x2_ASAP7_75t_R     low   1         2
+OA211     OA211x2_ASAP7_75t_R    low   1         1
+XOR2      XOR2x2_ASAP7_75t_R     high  1         1
+XNOR2     XNOR2x2_ASAP7_75t_R    high  1         1
+FA        FAx1_ASAP7_75t_R       high  0         1
+ties      TIELOx1, TIEHIx1       -     2         2
+total                                  20        34
+========  =====================  ====  ========  =====
 
-The figures are those of the ECO's report (spares.rpt in its build folder).
-Release 1.2 uses none of these spares. Its change needs gate kinds that no
-cluster holds, many more gates than the clusters have, and two fc_clk flops
-in each client_rx cluster, whose spare flop hangs on a core clock leaf, so
-it was made as an all-layer ECO and the bank stays as 1.1 left it.
+The five units that ECO 1 or ECO 2 changed (both client_rx units,
+rx_frame, iu_decode and pending_data) get a large cluster, since a protocol
+fix is most likely to land there again. The other eight get a standard
+one. Three spare flops cover ECO 2's two new fc_clk flops in each client_rx
+unit with one to spare. That makes 304 spares and 26 ties, 330 cells of
+37.9 um2, about 0.65% of the placed cells. A larger bank was not chosen,
+because ECO 2's change in pending_data alone added 446 cells, and no bank of
+a few hundred cells would have let it be made in metal.
+
+Spare flops
+~~~~~~~~~~~
+
+Each cluster's flops run on a free-running clock of the unit's own domain:
+
+==============================================  ======
+Units                                           Domain
+==============================================  ======
+u_client_rx0, u_client_rx1, u_client_tx0/1      fc
+u_line_rx, u_line_tx                            line
+u_reg_port                                      reg
+u_rx_frame, u_iu_decode, u_chain, u_resp_gen,   core
+u_pending, u_recon
+==============================================  ======
+
+Before the tree exists, a spare flop's clock pin joins the net that carries
+most of its unit's rising-edge flops whose clock traces to the domain's root
+in u_clocking with no clock gate above them. The roots are traced through
+buffers, inverters and clock gates, never named by cell, so a change of the
+cells behind a root does not move the spares. The tree builder then hangs
+each spare flop on a free-running leaf. Data and scan input are held low,
+scan enable joins scan_en, and the stitching after global placement puts
+each flop into a chain of its root like every other scan flop, so the chain
+map and the shift simulation see them with no change to the stitching.
+
+Placement
+~~~~~~~~~
+
+Each cluster is placed from what the floorplan has already fixed: the
+core, the two SRAM rows and the pins. The band is the free height between
+the pending row's top and the chain-state row's bottom.
+
+==============  ==========================================  =====================================
+Unit            x                                           y
+==============  ==========================================  =====================================
+u_client_rx0    8 um from the west edge                     centre of the cl0 pins
+u_client_rx1    8 um from the west edge                     centre of the cl1 pins
+u_client_tx0    west edge of the chain-state row            three quarters up the band
+u_client_tx1    20 um west of the pending row               half the pending row's height
+u_resp_gen      west edge of the chain-state row            a quarter up the band
+u_rx_frame      west edge of the pending row                12 um above the pending row
+u_iu_decode     between the west edges of both rows         middle of the band
+u_chain         centre of the chain-state row               4 um below the chain-state row
+u_pending       centre of the pending row                   5 um above the pending row
+u_recon         three quarters along the chain-state row    middle of the band
+u_line_rx       between the chain-state row and east edge   centre of the ln_rx pins
+u_line_tx       between the pending row and east edge       centre of the ln_tx pins
+u_reg_port      centre of the rg pins                       20 um below the north edge
+==============  ==========================================  =====================================
+
+These follow where 1.0's placement put each unit. Every cell, the widest
+first, takes the free site nearest its target within 20 um, outside the
+keep-out and 2 um clear of the SRAMs, and is placed FIRM. Fixed cells stay
+where they are through global and detailed placement, repair and the tree,
+and are legal by construction, so no legalization is needed in the
+floorplan step. Gates and ties are dont_touch so that repair leaves them
+alone. The flops are not, because a dont_touch flop stops the tree builder.
+Their tie nets are not held either, since a dont_touch net takes no new pin
+and the stitching has to move each flop's scan input off its tie.
+
+On the 1.0 netlist (``make place`` and the tree step), the clusters stood
+1.1 to 11.7 um from the centre of their unit's placed flops, u_recon the
+furthest, and every spare flop was on a free-running leaf of its root and in
+a chain of that root:
+
+==============  ======  ========================  =====  =====
+Unit            Domain  Leaf after the tree       Chain  Cells
+==============  ======  ========================  =====  =====
+u_client_rx0    fc      clknet_leaf_37__022439_   0      34
+u_client_rx1    fc      clknet_leaf_54__022439_   0      34
+u_client_tx0    fc      clknet_leaf_86__022439_   2      20
+u_client_tx1    fc      clknet_leaf_102__022439_  2      20
+u_rx_frame      core    clknet_leaf_314__022442_  7      34
+u_iu_decode     core    clknet_leaf_233__022442_  6      34
+u_chain         core    clknet_leaf_215__022442_  8      20
+u_resp_gen      core    clknet_leaf_210__022442_  5      20
+u_pending       core    clknet_leaf_260__022442_  9      34
+u_recon         core    clknet_leaf_261__022442_  9      20
+u_line_rx       line    clknet_leaf_50 and _34    13     20
+u_line_tx       line    clknet_leaf_41__022440_   13     20
+u_reg_port      reg     clknet_leaf_1__022441_    3      20
+==============  ======  ========================  =====  =====
+
+Placement started at 59.2% of the core less the keep-out and ended at
+60.04% placed utilization (59.92% on 1.0), with 50,505 placed cells and an
+SLVT share of 3.2%. The floorplan check passed at the floorplan (53.10%)
+and on the placed design. The same build was taken on to the final layout,
+where the spare check and the floorplan check (61.77% placed utilization,
+2.94% SLVT) passed again, and the chain map and the shift simulation passed
+all 16 chains of 21,925 flops. The equivalence proof was not run on a
+layout with these spares.
+
+Check
+~~~~~
+
+``make check-spares`` reads the placed layout (the final one with
+SPARE_STAGE=final) and fails unless
+every unit's cluster holds the planned count of each kind and both ties,
+every spare is fixed, every gate and tie is dont_touch, and every spare flop
+is clocked from its unit's root with no clock gate above it, has its data
+held low by a tie and lies on a whole chain from scan_in[n] to scan_out[n]
+whose flops are all of that root. ``make check-spares-selftest`` moves a
+chain-engine spare flop behind a clock gate and a line_rx spare flop onto
+the core clock, removes a register-port inverter and clears a dont_touch,
+and the check must report each of them.
+
+Dry count of the past ECOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-count`` weighs the cells that each ECO added against 2.0's
+cluster of each unit that it touched (flow/spare_count.py). Its input,
+runs/eco_spare_needs.csv, was extracted from the two ECOs' reports and
+checked against their final netlists, so the table can be rebuilt without
+their builds. Kinds are compared one for one, and a gate that could be
+built from two spares of other kinds counts as short.
+
+=====  ============  =====  ===========  ===========  ======================
+ECO    Unit          Cells  New flops    Cluster      Short
+=====  ============  =====  ===========  ===========  ======================
+1      u_client_rx0  40     0            34, 3 fc     15 (12 gates, 3 other)
+1      u_client_rx1  34     0            34, 3 fc     11 (7 gates, 4 other)
+1      u_rx_frame    39     0            34, 3 core   23 (10 gates, 13 other)
+2      u_client_rx0  77     2 fc         34, 3 fc     48 (40 gates, 8 other)
+2      u_client_rx1  56     2 fc         34, 3 fc     28 (21 gates, 7 other)
+2      u_iu_decode   55     0            34, 3 core   34 (22 gates, 12 other)
+2      u_pending     446    0            34, 3 core   417 (290 gates, 127 other)
+2      u_rx_frame    42     1 core       34, 3 core   19 (7 gates, 12 other)
+=====  ============  =====  ===========  ===========  ======================
+
+Neither ECO would have fitted. Every new flop now has a spare of its own
+domain, which 1.1's bank lacked in both client_rx units, and the clusters
+would have served 64 of the 113 cells that ECO 1 added. The gates
+short are mostly inverters, AND2 and AO32, and the other kinds are those of
+synthesized cones (AND5, OA331, OA22, OR3 and more), which a hand-made ECO
+would build from the spare kinds instead.
+
+Release 1.1's bank
+~~~~~~~~~~~~~~~~~~
+
+Releases 1.1 to 1.2.1 keep the bank that 1.1's ECO added to the finished
+layout (flow/spares.tcl): 13 clusters of one flop, six gates, two
+inverters and two ties, 143 cells, each flop on the clock leaf and chain
+place of its unit's nearest scan flop on a free-running leaf. The client_rx
+flops of that bank hang on core clock leaves, so ECO 2 could not use them,
+and neither ECO used a spare. The script stays as it was, so that the
+released layouts can be built again.

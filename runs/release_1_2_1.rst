@@ -11,8 +11,11 @@ layout and GDS, and corrects the bench.
 Cause
 -----
 
-We traced both client ports of the failing run at every fc_clk edge, with a
-scratch monitor that is not part of the project. The run repeats the
+The table below comes from a trace of both client ports of the failing
+run at every fc_clk edge, written by a monitor module that was compiled into
+that run and was never committed. The table therefore cannot be reproduced
+from the repository. ``make eco2-bench-lr`` at release 1.2.1 (tag
+``v1.2.1``) reruns the case itself, and it passes there. The run repeats the
 link-reset round of ``credit_resets`` with the LR on the word right behind a
 credited SOF on port 1 (cut at word 0) and one word later on port 0 (cut at
 word 1). Times are the rising fc_clk edges at which the port samples a word
