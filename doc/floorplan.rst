@@ -353,43 +353,56 @@ depart from the plan:
 Cells by kind
 ~~~~~~~~~~~~~
 
-The final layout (run ``final_signoff``), counted by ``make cell-kinds``.
-A hold buffer counts for the stage that added it, found by comparing the
-instances of the stage databases. The rebuffer cells come from timing-driven
-global placement, and 1,023 of them, with the scan_en port buffer, form the
-scan_en tree to all 23,257 SE pins.
+The final layouts of release 1.2 (run ``release_1_2_1``, the layout that
+1.2.1 kept) and of 2.0 (run ``clock_path_2_0``), counted by ``make
+cell-kinds``, areas in um2. A hold buffer counts for the stage that added
+it, found by comparing the instances of the stage databases. 1.2's stages
+are those of 1.0's layout, which its two ECOs started from, so the ECOs'
+cones count as logic and their 13 spare flops and 130 spare gates and ties
+as spares. The rebuffer cells come from timing-driven global placement, and
+most of them form the scan_en tree to every SE pin.
 
-=========================================  =======  ==========
-Kind                                         Cells  Area (um2)
-=========================================  =======  ==========
-Logic                                       22,584     2,468.5
-Tie cells                                       92         4.0
-Scan flops                                  21,894     7,989.2
-Non-scan flops, clock select                     4         1.5
-Non-scan flops, reset synchronizers             28        10.6
-Unit clock gates (ICG)                       1,362       755.6
-Clock wrapper cells (gates, muxes, OR)          14         2.0
-Clock tree buffers                             671       116.3
-Shift-balance buffers                            3         0.2
-Hold buffers, tree step, gfc32               3,324       282.3
-Hold buffers, route step, gfc32              1,263        92.7
-Hold buffers, ECO, shift                     1,393       108.3
-Hold buffers, ECO, gfc16                        67         4.9
-Hold buffers, ECO, gfc32                        15         1.1
-Placement repair (rebuffer), scan_en tree    1,023        97.8
-Placement repair (rebuffer), other nets      2,230       192.0
-Design repair (load_slew)                       51         5.8
-Port buffers                                   669        53.1
-Tap and end cells                            4,268       124.5
-Decap cells                                 38,784     7,828.8
-Filler cells                                28,322       589.6
-Standard cells, total                      128,061    20,728.8
-SRAM macros                                      8     5,617.9
-Instances                                  128,069    26,346.7
-=========================================  =======  ==========
+===========================================  =======  ==========  =======  ==========
+Kind                                             1.2    Area 1.2      2.0    Area 2.0
+===========================================  =======  ==========  =======  ==========
+Logic                                         22,971     2,510.3   22,494     2,455.6
+Tie cells                                         92         4.0       92         4.0
+Scan flops                                    21,899     7,991.0   21,899     7,989.7
+Non-scan flops, clock select                       4         1.5        4         1.5
+Non-scan flops, reset synchronizers               28        10.6       28        10.6
+Unit clock gates (ICG)                         1,362       755.6    1,362       953.2
+Clock wrapper cells (gates, muxes, OR)            14         2.0       15         2.3
+Core clock port buffers                            -           -        3         0.8
+Clock tree buffers                               671       116.3      170        32.8
+Clock tree inverters                               -           -      597        86.7
+Shift-balance buffers                              3         0.2       17         1.2
+Spare flops                                       13         4.7       31        11.3
+Spare gates and ties                             130        10.6      299        26.6
+Hold buffers, tree step, gfc32                 3,324       282.3    4,829       412.6
+Hold buffers, route step, gfc32                1,263        92.7    1,490       111.0
+Hold buffers, ECO, shift                       1,393       108.3    1,786       142.2
+Hold buffers, ECO, gfc16                          67         4.9      796        58.0
+Hold buffers, ECO, gfc32                          15         1.1      146        10.6
+Placement repair (rebuffer), scan_en tree      1,023        97.8      924        90.6
+Placement repair (rebuffer), other nets        2,218       191.4    2,079       159.4
+Design repair (load_slew)                         51         5.8       23         2.2
+Port buffers                                     669        53.1      670        53.0
+Tap and end cells                              4,268       124.5    4,268       124.5
+Decap cells                                   38,714     7,760.1   37,892     7,368.6
+Filler cells                                  28,808       600.0   29,753       619.8
+Standard cells, total                        129,000    20,728.8  131,667    20,728.8
+SRAM macros                                        8     5,617.9        8     5,617.9
+Instances                                    129,008    26,346.7  131,675    26,346.7
+===========================================  =======  ==========  =======  ==========
 
-Without taps, decaps and fill these are the 56,687 cells of the final
-layout.
+2.0 holds 1,505 more hold buffers after the tree and 729 more in the gfc16
+round. The inverter tree runs eleven to twelve levels deep, so more of each
+clock path is unshared between launch and capture, and its derate counts
+against hold: before the tree step's repair 1,078 endpoints were within
+10 ps of a hold miss at the fast corner, against 615 on 1.0. The tree
+builder also sized the unit clock gates larger (953.2 um2 against 755.6).
+The final layout comes to 64.96% placed utilization, under the floorplan's
+65%.
 
 .. figure:: ../runs/rtl_fixes.png
 
@@ -512,37 +525,35 @@ alone. The flops are not, because a dont_touch flop stops the tree builder.
 Their tie nets are not held either, since a dont_touch net takes no new pin
 and the stitching has to move each flop's scan input off its tie.
 
-On the 1.0 netlist (``make place`` and the tree step), the clusters stood
-1.1 to 11.7 um from the centre of their unit's placed flops, u_recon the
-furthest, and every spare flop was on a free-running leaf of its root and in
-a chain of that root:
+Tried first on the 1.0 netlist, the clusters stood 1.1 to 11.7 um from the
+centre of their unit's placed flops, u_recon the furthest. On the 2.0
+layout every spare flop is on a free-running leaf of its root and in a
+chain of that root:
 
 ==============  ======  ========================  =====  =====
 Unit            Domain  Leaf after the tree       Chain  Cells
 ==============  ======  ========================  =====  =====
-u_client_rx0    fc      clknet_leaf_37__022439_   0      34
-u_client_rx1    fc      clknet_leaf_54__022439_   0      34
-u_client_tx0    fc      clknet_leaf_86__022439_   2      20
-u_client_tx1    fc      clknet_leaf_102__022439_  2      20
-u_rx_frame      core    clknet_leaf_314__022442_  7      34
-u_iu_decode     core    clknet_leaf_233__022442_  6      34
-u_chain         core    clknet_leaf_215__022442_  8      20
-u_resp_gen      core    clknet_leaf_210__022442_  5      20
-u_pending       core    clknet_leaf_260__022442_  9      34
-u_recon         core    clknet_leaf_261__022442_  9      20
-u_line_rx       line    clknet_leaf_50 and _34    13     20
-u_line_tx       line    clknet_leaf_41__022440_   13     20
-u_reg_port      reg     clknet_leaf_1__022441_    3      20
+u_client_rx0    fc      clknet_leaf_50__022444_   0      34
+u_client_rx1    fc      clknet_leaf_36__022444_   0      34
+u_client_tx0    fc      clknet_leaf_73__022444_   2      20
+u_client_tx1    fc      clknet_leaf_70__022444_   2      20
+u_rx_frame      core    clknet_leaf_235__022447_  7      34
+u_iu_decode     core    clknet_leaf_245__022447_  6      34
+u_chain         core    clknet_leaf_209__022447_  8      20
+u_resp_gen      core    clknet_leaf_237 and _234  6      20
+u_pending       core    clknet_leaf_271__022447_  9      34
+u_recon         core    clknet_leaf_264__022447_  9      20
+u_line_rx       line    clknet_leaf_41__022445_   13     20
+u_line_tx       line    clknet_leaf_50__022445_   13     20
+u_reg_port      reg     clknet_leaf_0__022446_    4      20
 ==============  ======  ========================  =====  =====
 
-Placement started at 59.2% of the core less the keep-out and ended at
-60.04% placed utilization (59.92% on 1.0), with 50,505 placed cells and an
-SLVT share of 3.2%. The floorplan check passed at the floorplan (53.10%)
-and on the placed design. The same build was taken on to the final layout,
-where the spare check and the floorplan check (61.77% placed utilization,
-2.94% SLVT) passed again, and the chain map and the shift simulation passed
-all 16 chains of 21,925 flops. The equivalence proof was not run on a
-layout with these spares.
+On the 2.0 layout (run ``clock_path_2_0``) placement started at 59.23% of
+the core less the keep-out and ended at 60.00% placed utilization, with
+50,369 placed cells and an SLVT share of 3.82%. On the final layout the
+spare check passed (31 spare flops on 8 chains, each on an ungated leaf of
+its domain), and so did the floorplan check (64.96% placed utilization),
+the chain map and the shift simulation of all 16 chains of 21,930 flops.
 
 Check
 ~~~~~

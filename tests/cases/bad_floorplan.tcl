@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 set db [ord::get_db]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*)_(R|L)$} $name -> stem]} continue
+    if {![regexp {^(.*)_(R|L)$} $name -> stem] || [$inst isDoNotTouch]} continue
     set twin [$db findMaster ${stem}_SL]
     if {$twin ne "NULL"} { $inst swapMaster $twin }
 }
