@@ -10,9 +10,12 @@ check_constraints
 
 # REPAIR
 # Hold is repaired at both corners with 10 ps in hand, since the SRAM inputs and the short scan links need it.
+# Setup repair keeps the buffers it finds. scan_en is held by case analysis here, so its buffer tree carries no
+# timing, and the repair took out inverter pairs of it and left one INVx4 driving 101 SE pins (0.44 ns of slew
+# at the slow corner, over the 0.32 ns limit that sign-off holds it to).
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

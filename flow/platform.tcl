@@ -47,8 +47,11 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 
-# DFFHQx4 has no scan twin. The fractional drives crowd the pins, so they stay out too.
-set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+# DFFHQx4 has no scan twin. The fractional drives crowd the pins, so they stay out too. The DC clock gates
+# are more than twice as wide as the plain ones (2.592 against 1.188 um for ICGx5). On the inverter tree the
+# tree builder sized all 1,360 unit gates to ICGx8DC, 515 um2 more than plain gates, and the layout went over
+# 65% placed utilization.
+set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
 
 # Synthesis maps to plain flops, which are swapped for scan flops after the floorplan.
 set synthesis_dont_use [concat $dont_use_cells {SDF*}]

@@ -13,7 +13,7 @@ save_stage global_route
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
