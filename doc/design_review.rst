@@ -218,7 +218,7 @@ Protocol model
 Receive fix of release 1.1
 --------------------------
 
-The change of release 1.1 (eco/eco1_rtl.patch) lets the receive framer cut
+The change of release 1.1 (eco/eco1_rtl.patch at tag v1.1, now in rtl/) lets the receive framer cut
 a frame that the core does not keep with the next SOF in one core cycle,
 where 1.0 spent two. Before the patch was written, the proposed change had an
 independent review against the specification and the plan. The review
@@ -278,7 +278,7 @@ proposal:
 Receive credit of release 1.2
 -----------------------------
 
-The change of release 1.2 (eco/eco2_rtl.patch) decides the receive credit
+The change of release 1.2 (eco/eco2_rtl.patch at tag v1.2, now in rtl/) decides the receive credit
 on fc_clk at the port and carries the verdict into the core with the SOF.
 Before the patch was written, the proposed change had an independent review
 against the specification and the plan. The review worked an SOF at every
@@ -340,7 +340,8 @@ Core clock path of release 2.0
 Release 2.0 changes the clock path to keep both phases of ck_a whole: the
 clock_or becomes a NOR3x2 and an INVx13, the core tree is built of SLVT
 inverters, and each SRAM takes its branch net through an inverter of its
-own. Before the layout was built, the proposal had an independent review
+own (the proposal; the layout later hung the SRAMs two levels above the
+leaves with no inverter). Before the layout was built, the proposal had an independent review
 against the requirements and the plan's clocking section. The review worked
 switches each way at 800 phase relations of ck_a and ck_b, ck_sel pulses
 and reversals, scan shift on every root, each reset alone and with a PLL
@@ -422,15 +423,18 @@ modes. Its findings:
        the rising edge, so 1.0's margin of 7.6 ps to the 350 ps insertion
        limit is not shown.
      - medium
-     - The tree builder no longer inserts two inverters on the 24 um nets
-       from the ck_a and ck_b pins to the mux, and the SRAM inverter is an
-       INVx13. The routed layout is judged at both rates.
-     - ``make clock-report``: 328.3 ps (gfc32) and 331.2 ps (gfc16) at the
-       slow corner
+     - One BUFx12f at each core clock pin in place of the two inverters
+       that the tree builder put on the 24 um nets to the mux, and the SRAMs
+       on branches two levels above the leaves with no inverter of their
+       own. The routed layout is judged at both rates.
+     - ``make clock-report``: 333.1 ps (gfc32) and 336.0 ps (gfc16) at the
+       slow corner, 14.0 ps of margin against 1.0's 7.6 ps, with plain unit
+       clock gates (runs/clock_path_2_0.rst)
    * - C7
      - The plan says every cell on the core clock path is SLVT, but the
        layout leaves about half of the unit clock gates in LVT or RVT.
      - low
      - The plan now says that the path ahead of the unit clock gates is
-       SLVT and that the gates take the flavour that repair gives them.
+       SLVT and that the gates take the flavour that repair gives them. On
+       the 2.0 layout all 1,362 are SLVT.
      - floorplan note, section Clocks (cell table)

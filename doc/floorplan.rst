@@ -172,7 +172,7 @@ ICGx2_ASAP7_75t_SL                  u_gate_scan               scan_clk leg
 NOR3x2 and INVx13, SLVT             clock_or                  core tree root
 AO22x2 and INVx2, SLVT              clock_mux (3)             fc, line and reg
                                                               roots to scan_clk
-ICGx2 to ICGx8DC, 1,362             inferred                  unit clock gates
+ICGx2 to ICGx5, 1,362               inferred                  unit clock gates
 ==================================  ========================  ==================
 
 The ck_a and ck_b gates are enabled by the cross-coupled select
@@ -180,7 +180,10 @@ synchronizer, and their test enables are tied off, so that scan_en can
 never run them beside scan_clk. The scan leg opens with scan_mode. Every cell
 of the clock wrappers is held against repair from the floorplan on, so that
 none is resized or given another flavour. The unit clock gates take the
-size and flavour that the tree builder and repair give them.
+size and flavour that the tree builder and repair give them, from the plain
+kinds only: a DC gate is more than twice as wide, and with them the tree
+builder sized every gate to ICGx8DC and took the layout over 65% placed
+utilization.
 
 Synthesis turns the register enables into clock gates at the leaves: 1,362
 gates drive 18,635 bits, about 14 flops each. They come out of synthesis
@@ -219,41 +222,40 @@ bound, so that the builder does not trade skew for slack:
 The clock report holds each domain, in every mode at every corner, to 350 ps
 of insertion from the clock port and 80 ps of skew, and gives the core
 clock's shortest high and low phase at the root and over every core clock
-pin. On the 2.0 layout the core's worst insertion is 347.7 ps in gfc16 at
-the slow corner, with 38.8 ps of skew, and the shortest phase is 465.7 ps,
-4.9 ps under half a ck_a period, a listed miss (runs/clock_path_2_0.rst).
+pin. On the 2.0 layout the core's worst insertion is 336.0 ps in gfc16 at
+the slow corner, with 45.6 ps of skew, and the shortest phase is 464.7 ps,
+5.9 ps under half a ck_a period, a listed miss (runs/clock_path_2_0.rst).
 
 Insertion margin
 ~~~~~~~~~~~~~~~~
 
-The core tree reaches its latest sink, a flop of the chain engine's read
-word under the chain-state SRAMs, in 345.0 ps in gfc32 and 347.7 ps in
-gfc16 at the slow corner, 5.0 and 2.3 ps inside the specification's 350 ps.
-``make clock-path`` traces the gfc32 path on the final layout (run
-``clock_path_2_0``):
+The core tree reaches its latest sink, a flop of the chain engine behind a
+unit clock gate, in 333.1 ps in gfc32 and 336.0 ps in gfc16 at the slow
+corner, 16.9 and 14.0 ps inside the specification's 350 ps. ``make
+clock-path`` traces the gfc32 path on the final layout (run
+``release_2_0``):
 
 ========================  =================  =======  =======  ==============
 Stage                     Cell               Delay    Arrival  Place (um)
 ========================  =================  =======  =======  ==============
-ck_a pin, port buffer     BUFx12f, SLVT      32.7     32.7     (66.7, 147.8)
-clock cut (leg hold)      AO22x2, SLVT       23.8     56.5     (67.0, 147.6)
-leg gate                  ICGx2, SLVT        19.9     76.4     (66.6, 147.3)
-NOR of the three legs     NOR3x2, SLVT       23.6     100.0    (67.1, 146.7)
-root inverter             INVx13, SLVT       12.2     112.2    (65.8, 146.7)
-twelve tree levels        INVx6 to INVx13    231.5    343.7    leaf (69.6,
-                                                               108.4)
-flop clock pin            SDFH               1.4      345.0    (74.7, 106.2)
+ck_a pin, port buffer     BUFx12f, SLVT      33.2     33.2     (69.2, 148.1)
+clock cut (leg hold)      AO22x2, SLVT       24.0     57.1     (69.1, 148.4)
+leg gate                  ICGx2, SLVT        20.2     77.3     (69.5, 148.1)
+NOR of the three legs     NOR3x2, SLVT       23.8     101.1    (68.8, 147.0)
+root inverter             INVx13, SLVT       13.6     114.7    (69.4, 146.7)
+six tree levels           INVx6 to INVx13    168.8    283.5    leaf (97.0,
+                                                               99.8)
+unit clock gate           ICGx5, SLVT        48.0     331.5    (103.7, 104.4)
+flop clock pin            SDFH               1.6      333.1    (114.0, 106.0)
 ========================  =================  =======  =======  ==============
 
 Each delay counts the wire into the cell and the cell itself, at the late
 derate, and the first includes the driver that the constraints assume at
-the pin. The margin is smaller than 1.0's 7.6 ps. The NOR and inverter pair
-costs 12 ps more than the OR3x4 on the rising edge, and the inverter tree
-runs eleven to twelve levels deep, where the buffer tree had five, because
-each inverter drives less. The tree builder balanced the core tree to
-12.7 ps of its own skew under the 40 ps bound, keeping 32 ps for routing.
-A bound of 63 ps gave 339.5 ps but more hold repair, which took the layout
-over the floorplan's 65% of placed utilization (runs/clock_path_2_0.rst).
+the pin. The margin is larger than 1.0's 7.6 ps, although the NOR and
+inverter pair costs 12 ps more than the OR3x4 on the rising edge: the port
+buffer and the plain clock gates save more than that. With the DC gates
+allowed, the inverter tree ran twelve levels deep and the margin was 2.3 ps
+(runs/clock_path_2_0.rst).
 
 Scan chains
 -----------
@@ -354,7 +356,7 @@ Cells by kind
 ~~~~~~~~~~~~~
 
 The final layouts of release 1.2 (run ``release_1_2_1``, the layout that
-1.2.1 kept) and of 2.0 (run ``clock_path_2_0``), counted by ``make
+1.2.1 kept) and of 2.0 (run ``release_2_0``), counted by ``make
 cell-kinds``, areas in um2. A hold buffer counts for the stage that added
 it, found by comparing the instances of the stage databases. 1.2's stages
 are those of 1.0's layout, which its two ECOs started from, so the ECOs'
@@ -365,44 +367,42 @@ most of them form the scan_en tree to every SE pin.
 ===========================================  =======  ==========  =======  ==========
 Kind                                             1.2    Area 1.2      2.0    Area 2.0
 ===========================================  =======  ==========  =======  ==========
-Logic                                         22,971     2,510.3   22,494     2,455.6
-Tie cells                                         92         4.0       92         4.0
-Scan flops                                    21,899     7,991.0   21,899     7,989.7
+Logic                                         22,971     2,510.3   22,528     2,458.8
+Tie cells                                         92         4.0       93         4.1
+Scan flops                                    21,899     7,991.0   21,899     7,993.5
 Non-scan flops, clock select                       4         1.5        4         1.5
 Non-scan flops, reset synchronizers               28        10.6       28        10.6
-Unit clock gates (ICG)                         1,362       755.6    1,362       953.2
+Unit clock gates (ICG)                         1,362       755.6    1,362       434.6
 Clock wrapper cells (gates, muxes, OR)            14         2.0       15         2.3
 Core clock port buffers                            -           -        3         0.8
-Clock tree buffers                               671       116.3      170        32.8
-Clock tree inverters                               -           -      597        86.7
-Shift-balance buffers                              3         0.2       17         1.2
+Clock tree buffers                               671       116.3      155        23.9
+Clock tree inverters                               -           -      534        72.2
+Shift-balance buffers                              3         0.2       18         1.3
 Spare flops                                       13         4.7       31        11.3
 Spare gates and ties                             130        10.6      299        26.6
-Hold buffers, tree step, gfc32                 3,324       282.3    4,829       412.6
-Hold buffers, route step, gfc32                1,263        92.7    1,490       111.0
-Hold buffers, ECO, shift                       1,393       108.3    1,786       142.2
-Hold buffers, ECO, gfc16                          67         4.9      796        58.0
-Hold buffers, ECO, gfc32                          15         1.1      146        10.6
-Placement repair (rebuffer), scan_en tree      1,023        97.8      924        90.6
-Placement repair (rebuffer), other nets        2,218       191.4    2,079       159.4
-Design repair (load_slew)                         51         5.8       23         2.2
-Port buffers                                     669        53.1      670        53.0
+Hold buffers, tree step, gfc32                 3,324       282.3    3,577       310.6
+Hold buffers, route step, gfc32                1,263        92.7    1,621       125.2
+Hold buffers, ECO, shift                       1,393       108.3    1,816       145.0
+Hold buffers, ECO, gfc16                          67         4.9      606        44.2
+Hold buffers, ECO, gfc32                          15         1.1       99         7.2
+Placement repair (rebuffer), scan_en tree      1,023        97.8    1,066       101.0
+Placement repair (rebuffer), other nets        2,218       191.4    2,336       181.4
+Design repair (load_slew)                         51         5.8       33         3.5
+Port buffers                                     669        53.1      669        52.4
 Tap and end cells                              4,268       124.5    4,268       124.5
-Decap cells                                   38,714     7,760.1   37,892     7,368.6
-Filler cells                                  28,808       600.0   29,753       619.8
-Standard cells, total                        129,000    20,728.8  131,667    20,728.8
+Decap cells                                   38,714     7,760.1   40,478     7,956.3
+Filler cells                                  28,808       600.0   30,579       636.0
+Standard cells, total                        129,000    20,728.8  134,117    20,728.8
 SRAM macros                                        8     5,617.9        8     5,617.9
-Instances                                    129,008    26,346.7  131,675    26,346.7
+Instances                                    129,008    26,346.7  134,125    26,346.7
 ===========================================  =======  ==========  =======  ==========
 
-2.0 holds 1,505 more hold buffers after the tree and 729 more in the gfc16
-round. The inverter tree runs eleven to twelve levels deep, so more of each
-clock path is unshared between launch and capture, and its derate counts
-against hold: before the tree step's repair 1,078 endpoints were within
-10 ps of a hold miss at the fast corner, against 615 on 1.0. The tree
-builder also sized the unit clock gates larger (953.2 um2 against 755.6).
-The final layout comes to 64.96% placed utilization, under the floorplan's
-65%.
+2.0 holds 7,719 hold buffers against 1.2's 6,062. The inverter tree and the
+unit clock gates at its leaves leave more of each clock path unshared
+between launch and capture, and its derate counts against hold. The unit
+clock gates are plain ICGx4 and ICGx5 cells (434.6 um2 against 1.2's
+755.6). The final layout comes to 62.82% placed utilization, under the
+floorplan's 65%.
 
 .. figure:: ../runs/rtl_fixes.png
 
@@ -533,27 +533,26 @@ chain of that root:
 ==============  ======  ========================  =====  =====
 Unit            Domain  Leaf after the tree       Chain  Cells
 ==============  ======  ========================  =====  =====
-u_client_rx0    fc      clknet_leaf_50__022444_   0      34
-u_client_rx1    fc      clknet_leaf_36__022444_   0      34
-u_client_tx0    fc      clknet_leaf_73__022444_   2      20
-u_client_tx1    fc      clknet_leaf_70__022444_   2      20
-u_rx_frame      core    clknet_leaf_235__022447_  7      34
-u_iu_decode     core    clknet_leaf_245__022447_  6      34
-u_chain         core    clknet_leaf_209__022447_  8      20
-u_resp_gen      core    clknet_leaf_237 and _234  6      20
-u_pending       core    clknet_leaf_271__022447_  9      34
-u_recon         core    clknet_leaf_264__022447_  9      20
-u_line_rx       line    clknet_leaf_41__022445_   13     20
-u_line_tx       line    clknet_leaf_50__022445_   13     20
+u_client_rx0    fc      clknet_leaf_46 and _48    0      34
+u_client_rx1    fc      clknet_leaf_40__022444_   0      34
+u_client_tx0    fc      clknet_leaf_45 and _70    2      20
+u_client_tx1    fc      clknet_leaf_61__022444_   2      20
+u_rx_frame      core    clknet_leaf_138__022447_  7      34
+u_iu_decode     core    clknet_leaf_117__022447_  6      34
+u_chain         core    clknet_leaf_224__022447_  8      20
+u_resp_gen      core    clknet_leaf_162__022447_  6      20
+u_pending       core    clknet_leaf_298__022447_  9      34
+u_recon         core    clknet_leaf_285__022447_  9      20
+u_line_rx       line    clknet_leaf_52__022445_   13     20
+u_line_tx       line    clknet_leaf_45__022445_   13     20
 u_reg_port      reg     clknet_leaf_0__022446_    4      20
 ==============  ======  ========================  =====  =====
 
-On the 2.0 layout (run ``clock_path_2_0``) placement started at 59.23% of
-the core less the keep-out and ended at 60.00% placed utilization, with
-50,369 placed cells and an SLVT share of 3.82%. On the final layout the
-spare check passed (31 spare flops on 8 chains, each on an ungated leaf of
-its domain), and so did the floorplan check (64.96% placed utilization),
-the chain map and the shift simulation of all 16 chains of 21,930 flops.
+On the 2.0 layout (run ``release_2_0``) placement started at 59.23% of the
+core less the keep-out and ended at 60.02% placed utilization, with 50,359
+placed cells and an SLVT share of 3.69%. On the final layout the spare
+check passed (31 spare flops on 8 chains, each on an ungated leaf of its
+domain), and so did the floorplan check (62.82% placed utilization).
 
 Check
 ~~~~~

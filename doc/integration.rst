@@ -254,19 +254,13 @@ estimates:
 Views
 -----
 
-Release 1.2 is the current release. Its views come from the second ECO's
-layout: ``make eco2-handoff`` writes them into build/eco2_handoff/, and
-``make eco2-views`` copies the abstract, the timing views and the
-constraints into views/eco2/, where they are committed. Release 1.1's views
-are in views/eco1/ (``make eco1-handoff``, ``make eco1-views``). The ports,
-pins and outline are those of 1.0, so the abstracts differ from 1.0's only
-inside the block. Release 1.0's views stay in views/, where ``make handoff`` and
-``make views`` rebuild them from the frozen RTL, and the table below names
-those paths. The netlist, the GDS and the SPEF are not committed. The
-sign-off targets rebuild everything from the RTL and run the whole
-sign-off, which proves the committed views equal to a fresh build
-(``make signoff`` for 1.2, ``make signoff-1.1`` and ``make signoff-1.0``
-for the earlier releases). MODE is gfc32, gfc16 or shift, and CORNER is
+Release 2.0 is the current release. Its views are in views/, where ``make
+handoff`` and ``make views`` rebuild them from the RTL. The ports, pins and
+outline are those of 1.0, so the abstract differs from the earlier ones only
+inside the block. The views of 1.0 to 1.2.1 stay at their tags. The
+netlist, the GDS and the SPEF are not committed. ``make signoff`` rebuilds
+everything from the RTL and runs the whole sign-off, which proves the
+committed views equal to a fresh build. MODE is gfc32, gfc16 or shift, and CORNER is
 slow, typical or fast.
 
 ======================  ===================================  ===================

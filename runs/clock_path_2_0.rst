@@ -67,84 +67,110 @@ placement (CTS-0900), so the tree uses INVx6 to INVx13.
 Chosen path
 -----------
 
-The 2.0 layout (commit of this record) builds:
+The 2.0 layout builds:
 
-- clock_or as a NOR3x2 that loads only an INVx13 (RTL, rtl/clock_or.sv),
+- clock_or as a NOR3x2 that loads only an INVx13 (rtl/clock_or.sv),
 - one SLVT BUFx12f at each of the ck_a, ck_b and scan_clk pins beside the
   cell it feeds, where the tree builder had put two inverters (46 ps) on the
-  24 um nets to the mux,
+  24 um nets to the mux, and sign-off wants a buffer at each clock port,
 - the core tree of SLVT inverters (INVx6 to INVx13, root INVx13), and the
   fc, line and reg trees of SLVT buffers, in two calls of the tree builder,
   so that the smaller trees reach their flops early and the shift balance
   can bring them up to the core,
+- unit clock gates of the plain kinds (ICGx1 to ICGx5), since the DC gates
+  are more than twice as wide,
 - each SRAM on the nearest branch two levels above an ungated leaf, which
   carries the clock as the leaves do.
 
 Routed layouts of 2.0 on the way there, at the slow corner in gfc32, each a
-whole make final with the tree script as it then stood (only the last is
-committed):
+whole make final with the flow as it then stood (only the last is
+committed). Phases are the shortest high and low over all core clock pins.
 
-=============================================  =========  ====  ===========  ===========
-Layout                                         Insertion  Skew  Worst pin    Utilization
-=============================================  =========  ====  ===========  ===========
-One call, SRAM inverter at the SRAM pin        366.3      50.2  472.3/463.7  65.4%
-Same, no tree on the ck_a and ck_b nets        328.3      48.5  471.2/463.6  65.4%
-SRAM inverter beside its branch driver         324.7      46.1  471.2/463.5  65.5%
-Two calls, buffers for fc, line and reg        345.0      38.8  465.9/465.9  65.0%
+==============================================  =========  ====  ===========  ===========
+Layout                                          Insertion  Skew  Worst pin    Utilization
+==============================================  =========  ====  ===========  ===========
+One call, SRAM inverter at the SRAM pin         366.3      50.2  472.3/463.7  65.4%
+Same, no tree on the ck_a and ck_b nets         328.3      48.5  471.2/463.6  65.4%
+SRAM inverter beside its branch driver          324.7      46.1  471.2/463.5  65.5%
+Two calls, buffers for fc, line and reg,        345.0      38.8  465.9/465.9  65.0%
+SRAMs two levels up, port buffers
+Same, skew bound 63 ps for the core tree        339.5      37.6  470.3/462.0  65.2%
+Same as the fourth, core tree of INVx11 and     328.6      27.2  473.3/462.4  65.4%
+INVx13 only
+Fourth with plain clock gates, buffers kept     333.1      45.6  469.2/464.7  62.8%
 (the release layout)
-=============================================  =========  ====  ===========  ===========
+==============================================  =========  ====  ===========  ===========
 
 An SRAM through an inverter at its own pin was the latest sink of the tree
 (366.3 ps, 20 to 40 ps after the flops), and the hold repair at the SRAM
 inputs doubled (1,157 chains of hold buffers against 623 on 1.0). On the
-branch two levels up it needs none. Sign-off fails a clock port that meets
-logic with no buffer, so the ck_a and ck_b nets got one buffer each. The
-inverter trees for fc, line and reg arrived 30 ps after the core in shift,
-and delaying the core's scan leg to them took the core's shift insertion to
-369 ps. Two more trials of the release path, a skew bound of 63 ps for the
-core tree (339.5 ps, 65.21%) and 6 ps of hold margin at the tree step
-(340.6 ps, 65.19%, the route step put the buffers back), left the core over
-the floorplan's 65% of placed utilization.
+branch two levels up it needs none. The inverter trees for fc, line and
+reg arrived 30 ps after the core in shift, and delaying the core's scan leg
+to them took the core's shift insertion to 369 ps. Every layout but the last
+came out over the floorplan's 65% of placed utilization, or at its edge,
+because the tree builder sized every unit clock gate to ICGx8DC, 515 um2
+more than plain gates; 6 ps of hold margin at the tree step instead of 10
+changed nothing, since the route step put the buffers back. With the DC
+gates barred the tree runs seven levels deep instead of twelve, and the
+utilization fell to 62.8%. The setup repair after the tree and after global
+routing now keeps the buffers it finds: it had taken out inverter pairs of
+the scan_en tree, which case analysis holds constant in the flow, and left
+one INVx4 on 101 SE pins, which the sign-off's slew check failed.
 
 Result
 ------
 
-``make clock-report`` on the release layout:
+``make clock-report`` on the release layout (gfc32 with ck_a, gfc16 with
+ck_b, at the slow corner for insertion):
 
-=======  ===========  ===========  ============  ===========  ==============
+=======  ===========  ===========  ============  ===========  ==========
 Corner   Root (ck_a)  Worst pin    ck_b, worst   Insertion,   Skew, core
          high/low     high/low     pin           gfc32/gfc16  (gfc32)
-=======  ===========  ===========  ============  ===========  ==============
-slow     473.9/467.2  465.9/465.9  935.7/937.3   345.0/347.7  38.8
-typical  471.3/469.8  466.9/469.2  936.8/940.5   267.4/269.5  28.5
-fast     469.5/471.7  465.7/470.8  935.4/942.3   233.1/235.1  28.5
-=======  ===========  ===========  ============  ===========  ==============
+=======  ===========  ===========  ============  ===========  ==========
+slow     473.8/467.4  469.2/464.7  938.9/936.1   333.1/336.0  45.6
+typical  471.3/469.9  469.8/466.8  939.6/938.2   261.5/263.6  36.5
+fast     469.5/471.7  469.2/468.3  938.7/939.9   227.2/229.3  34.1
+=======  ===========  ===========  ============  ===========  ==========
 
-The shortest high phase lies at the chain-state and pending SRAMs' clock
-pins (bank 2 of each), which hang two levels above the leaves, so their
-branch has one pair of stages less to cancel the rising edge's lead. The
-shortest low phases lie on flops behind one leaf inverter with a heavy
-load. The miss is listed in signoff/pending under core_clock_phase: up to
-4.9 ps under 470.6 ps, against 52.4 ps on 1.2. The worst path at the slow
-corner, from ``make clock-path``:
+``make clock-switch-netlist`` with each corner's SDF (shortest phases in ps;
+traffic and both switches clean at every corner):
+
+=======  ==========  =============================================
+Corner   Root        Worst watched leaf
+=======  ==========  =============================================
+slow     468.0 high  463.2 high, pending SRAM bank 2 clock pin
+typical  466.4 high  464.7 high, pending SRAM bank 2 clock pin
+fast     465.9 high  465.3 high, chain-state SRAM bank 0 clock pin
+=======  ==========  =============================================
+
+The timer finds the shortest phases on flops behind a leaf inverter and a
+clock gate, the simulation on the SRAM clock pins, whose branches have one
+pair of stages fewer than the flops to cancel the rising edge's lead. The
+two measures disagree by a few ps in sign at the root, where the timer
+takes the constraints' driving cell at the ck_a pin and the simulation an
+ideal edge. The miss is listed in signoff/pending under core_clock_phase:
+up to 7.4 ps under 470.6 ps, against 52.4 ps on 1.2. The worst insertion
+path at the slow corner, from ``make clock-path``:
 
 ::
 
    clock path: ck_a,port,0.0,0.0,90.6,150.3
-   clock path: ck_a_port_buffer4977,BUFx12f_ASAP7_75t_SL,32.7,32.7,66.7,147.8
-   clock path: u_clocking.u_cut_a.u_cell,AO22x2_ASAP7_75t_SL,56.5,23.8,67.0,147.6
-   clock path: u_clocking.u_gate_a.u_cell,ICGx2_ASAP7_75t_SL,76.4,19.9,66.6,147.3
-   clock path: u_clocking.u_core_root.u_cell,NOR3x2_ASAP7_75t_SL,100.0,23.6,67.1,146.7
-   clock path: u_clocking.u_core_root.u_drive,INVx13_ASAP7_75t_SL,112.2,12.3,65.8,146.7
+   clock path: ck_a_port_buffer4941,BUFx12f_ASAP7_75t_SL,33.2,33.2,69.2,148.1
+   clock path: u_clocking.u_cut_a.u_cell,AO22x2_ASAP7_75t_SL,57.1,24.0,69.1,148.4
+   clock path: u_clocking.u_gate_a.u_cell,ICGx2_ASAP7_75t_SL,77.3,20.2,69.5,148.1
+   clock path: u_clocking.u_core_root.u_cell,NOR3x2_ASAP7_75t_SL,101.1,23.8,68.8,147.0
+   clock path: u_clocking.u_core_root.u_drive,INVx13_ASAP7_75t_SL,114.7,13.6,69.4,146.7
+   clock path: clkbuf_0__022447_,INVx13_ASAP7_75t_SL,131.3,16.7,72.4,101.7
    ...
-   clock path: clkbuf_leaf_194__022447_,INVx6_ASAP7_75t_SL,343.7,19.7,69.6,108.4
-   clock path: u_chain.read_word\[210\]$_DFF_P_/CLK,sink,345.0,1.4,74.7,106.2
+   clock path: clkbuf_leaf_36__022447_,INVx8_ASAP7_75t_SL,283.5,36.4,97.0,99.8
+   clock path: clockgate$_855,ICGx5_ASAP7_75t_SL,331.5,48.0,103.7,104.4
+   clock path: u_chain.drained_device\[14\]$_DFFE_PP_/CLK,sink,333.1,1.6,114.0,106.0
 
-Insertion keeps 2.3 ps to the 350 ps limit at 16GFC and 5.0 ps at 32GFC,
-less than 1.0's 7.6 ps. The NOR3 and inverter pair costs 12 ps more than the
-OR3x4 on the rising edge, as the review found (Beryl-FCX design review,
-section Core clock path of release 2.0, C6), and the inverter tree runs
-eleven to twelve levels deep under the builder's 40 ps skew bound.
+Insertion keeps 14.0 ps to the 350 ps limit at 16GFC and 16.9 ps at 32GFC,
+more than 1.0's 7.6 ps, although the NOR3 and inverter pair costs 12 ps
+more than the OR3x4 on the rising edge (Beryl-FCX design review, section
+Core clock path of release 2.0, C6). runs/clock_path_2_0.png draws the path
+from the pins to the root and on to this sink.
 
 Not covered: the timer's phases use late arrivals for both edges, and the
 simulation watches 48 of the 14,474 pins at one phase relation of ck_a and
