@@ -205,8 +205,7 @@ the credit.
 Release 1.2.1
 -------------
 
-Release 1.2.1 is commit c0b6c3c (tag ``v1.2.1``) and is the current
-release. It corrects the testbench and keeps 1.2's RTL, scripts, layout,
+Release 1.2.1 is commit c0b6c3c (tag ``v1.2.1``). It corrects the testbench and keeps 1.2's RTL, scripts, layout,
 views and GDS. 1.2's one failing run, ``make eco2-bench-lr`` (the client's
 LR on the word right behind a credited SOF), failed because the bench's
 client model never sent an LR right behind an SOF. The block answered as
@@ -236,3 +235,49 @@ clone, empty HOME) passed on c0b6c3c in 1,173 s.
 Open in 1.2.1: the two surviving mutants and the weaknesses of 1.0 other
 than the overrun and the credit. ``make signoff-1.0`` and ``make
 signoff-1.1`` were not run for this release.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 672f277 with its records and is the current release. It is a new full
+layout from the RTL on the frozen outline of 187.920 x 150.390 um, in place
+of 1.0's layout and the two ECOs on it.
+
+- rtl/ and tb/ hold the changes of 1.1 and 1.2 in place, for the failing
+  cases that the ECO records give. The folded RTL's netlist is proved equal
+  to 1.2.1's patched RTL both ways (``make fold-proof``), and the bench
+  differs from 1.2.1's in one comment. The specification, plan and model
+  describe the design in place.
+- The core clock root is a NOR3x2 and an INVx13 in place of the OR3x4, the
+  core tree is built of SLVT inverters, the fc, line and reg trees of SLVT
+  buffers, each core clock pin has one port buffer, the unit clock gates are
+  plain (no DC) kinds, and each SRAM hangs on a branch two levels above the
+  leaves. The shortest core clock phase rose from 418.2 ps to 464.7 ps by
+  the timer and from 427.6 ps to 463.2 ps in simulation, still under
+  470.6 ps (runs/clock_path_2_0.rst). Insertion keeps 14.0 ps to the limit
+  at 16GFC, against 1.0's 7.6 ps. The design
+  review of the path is in Beryl-FCX design review, and its findings C2
+  and C3 add two rules for ck_sel to the integration notes.
+- Spare cells for every clock domain are placed by the floorplan step (330
+  cells in 13 clusters), with a check and a dry count of the past ECOs.
+- The ECO flows, patches, configurations and views of 1.1 and 1.2 left
+  main. Each earlier release is built from its tag with ``make signoff``.
+  The limits copies of eco1, eco2 and eco3 stay, and eco3's hold the limits
+  of the next ECO on this layout.
+
+The GDS that ``make handoff`` writes from this commit has the SHA-256
+
+::
+
+   a337e9ca8f502cee9ed00a9e4950083f21e1df792d162516a947b8886074bd0f  beryl_fcx.gds
+
+From a clean checkout of 672f277, ``make signoff RECORD=1`` gave SIGNOFF PASS (29 passed; setup +94.8 ps, hold
++6.9 ps, drop 1.46% and 0.97%, 62.1 mW, 58,792 cells, coverage 98.4% and 98.0%, mutants 28 of 30 and 20
+of 20), and every layout check passed but the hand-off SDC check in shift, which failed by 3.54 ps on hold
+(run ``release_2_0``). make signoff exited 2, and ``--release`` was not run. CI (``.ci/run``, clean clone,
+empty HOME) passed on 8d581af in 818 s.
+
+Open in 2.0: the core clock phase miss, the ck_sel rules that the RTL does not enforce, the two surviving
+mutants, the bank-full hold covered only by the model, the DRC windows and
+LVS without device extraction, and the shift port paths of the hand-off
+SDC.

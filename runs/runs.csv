@@ -27,3 +27,4 @@ gate_level_time,7a3f6d5,routed (GDS) and signed off after the gate-level split,1
 release_1_1,94b745b,ECO on the 1.0 layout; routed (GDS) and signed off for release,104.6,0.0,9.5,,0,12203.4,56850
 release_1_2,26f7644,ECO on the 1.1 layout; routed (GDS) and signed off for release,71.7,0.0,9.5,,0,12244.3,57210
 release_1_2_1,04a9ad1,bench change on the 1.2 layout; routed (GDS) and signed off for release,71.7,0.0,9.5,,0,12244.3,57210
+release_2_0,672f277,new full layout; routed (GDS) and sign-off PASS,94.8,0.0,6.9,,0,12012.0,58792
