@@ -323,8 +323,8 @@ layout-checks-selftest: $(BUILD)/final.odb check-floorplan-selftest check-spares
 	@echo "the layout checks fail on the bad cases, as they must"
 
 # SIGN-OFF
-# make signoff judges release 2.0: every stage from the RTL to the GDS, the hand-off views, the sign-off run on
-# that layout, and the project's own checks and their self-tests. The checks run whatever the verdict, and the
+# make signoff judges the current release: every stage from the RTL to the GDS, the hand-off views, the sign-off
+# run on that layout, and the project's own checks and their self-tests. The checks run whatever the verdict, and the
 # target fails if the verdict or a check does. RECORD=1 renews the release's figures in runs/signoff.csv. The
 # releases 1.x are built and judged from their own tags (see the README). signoff/beryl_fcx_eco3.limits.toml
 # holds the limits of the next ECO on this layout, which no configuration includes yet.
@@ -336,7 +336,7 @@ signoff: handoff
 	signoff run signoff/beryl_fcx.toml -j $(SIGNOFF_THREADS) -D flow=$(BUILD) -D handoff=$(HANDOFF) \
 		$(if $(RECORD),--record) --out $(SIGNOFF_FULL) > $(BUILD)/signoff.log 2>&1; \
 	verdict=$$?; cat $(BUILD)/signoff.log; \
-	$(MAKE) layout-checks-selftest; selftests=$$?; \
+	$(MAKE) layout-checks-selftest handoff-sdc-check-selftest; selftests=$$?; \
 	$(MAKE) layout-checks handoff-sdc-check; checks=$$?; \
 	tail -1 $(BUILD)/signoff.log; \
 	exit $$(( verdict || selftests || checks ))

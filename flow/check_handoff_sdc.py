@@ -10,13 +10,12 @@ SESSION_SCRIPT = "flow/check_handoff_sdc.tcl"
 TOLERANCE_PS = 1.0
 SESSION_TIMEOUT_S = 1800
 
-CHECKS = ("setup", "hold", "setup inputs", "hold inputs", "setup outputs", "hold outputs")
+INTERFACES = ("", " client", " line", " register", " scan")
+CHECKS = ("setup", "hold") + tuple(f"{check} {side}{interface}" for side in ("inputs", "outputs")
+                                   for interface in INTERFACES for check in ("setup", "hold"))
 
-# The worst setup and hold of all paths are judged. The port rows are reported: one reference pin serves all
-# three corners in the hand-off SDC, where the project's constraints pick the pin nearest the mean at each corner
-# alone, so a port path can differ by a few picoseconds where no register lies near the mean at every corner.
-JUDGED = ("setup", "hold")
-slack_line = re.compile(r"^slack: ((?:setup|hold)(?: inputs| outputs)?) (\S+)$", re.M)
+slack_line = re.compile(r"^slack: ((?:setup|hold)(?: (?:inputs|outputs)(?: [a-z]+)?)?) (\S+)$", re.M)
+no_path_line = re.compile(r"^no (setup|hold) path from or to the( [a-z]+)? (inputs|outputs)$", re.M)
 time_unit = re.compile(r"^\s*time 1ps\s*$", re.M)
 complaint = re.compile(r"\b(warning|error)\b", re.I)
 
@@ -46,13 +45,16 @@ def figures(log):
             found[check] = float(value)
         except ValueError:
             pass
+    # A group with no path in it, such as scan hold outside shift, is recorded as none.
+    for check, interface, side in no_path_line.findall(text):
+        found.setdefault(f"{check} {side}{interface}", None)
     if not time_unit.search(text):
         found = {}
     return text, found
 
 
 parser = argparse.ArgumentParser(description="Times the hand-off netlist and SPEF with the sign-off constraints "
-                                 "and with the hand-off SDC, and compares the worst slacks.")
+                                 "and with the hand-off SDC of each mode and corner, and compares the worst slacks.")
 parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
 parser.add_argument("--sdc-dir", help="folder of the hand-off SDC files under test (the hand-off folder if not given)")
 parser.add_argument("--out", required=True, help="folder for the session logs")
@@ -68,7 +70,7 @@ os.makedirs(arguments.out, exist_ok=True)
 jobs = []
 for mode in arguments.modes:
     for corner in arguments.corners:
-        sources = {"A": f"constraints/{mode}.sdc", "B": f"{sdc_dir}/beryl_fcx_{mode}.sdc"}
+        sources = {"A": f"constraints/{mode}.sdc", "B": f"{sdc_dir}/beryl_fcx_{mode}_{corner}.sdc"}
         for session, sdc in sources.items():
             jobs.append((mode, corner, session, sdc, f"{arguments.out}/{mode}_{corner}_{session}.log"))
 missing = [path for path in [f"{arguments.handoff}/beryl_fcx.v"]
@@ -98,33 +100,35 @@ for (mode, corner, session, sdc, log), status in zip(jobs, statuses):
             if complaint.search(line):
                 faults.append(f"{where}: {line.strip()}")
 
-widest = None
+worst = {}
 for mode in arguments.modes:
     print(f"\n{mode}")
-    print(f"{'corner':8} {'check':14} {'A (ps)':>10} {'B (ps)':>10} {'B - A (ps)':>11}")
+    print(f"{'corner':8} {'check':24} {'A (ps)':>10} {'B (ps)':>10} {'B - A (ps)':>11}")
     for corner in arguments.corners:
         for check in CHECKS:
             a = results[mode, corner, "A"].get(check)
             b = results[mode, corner, "B"].get(check)
             if a is None or b is None:
-                print(f"{corner:8} {check:14} {'-' if a is None else f'{a:.2f}':>10} "
-                      f"{'-' if b is None else f'{b:.2f}':>10} {'-':>11}")
+                print(f"{corner:8} {check:24} {'none' if a is None else f'{a:.2f}':>10} "
+                      f"{'none' if b is None else f'{b:.2f}':>10} {'-':>11}")
+                if (a is None) != (b is None):
+                    faults.append(f"{mode} {corner}: {check} has a path in one session only")
                 continue
             difference = b - a
-            print(f"{corner:8} {check:14} {a:10.2f} {b:10.2f} {difference:11.2f}")
-            if check not in JUDGED:
-                if widest is None or abs(difference) > abs(widest[0]):
-                    widest = (difference, f"{mode} {corner} {check}")
-                continue
+            print(f"{corner:8} {check:24} {a:10.2f} {b:10.2f} {difference:11.2f}")
+            if mode not in worst or abs(difference) > abs(worst[mode][0]):
+                worst[mode] = (difference, f"{corner} {check}")
             if abs(difference) > TOLERANCE_PS:
                 faults.append(f"{mode} {corner}: {check} slack differs by {difference:.2f} ps "
                               f"(A {a:.2f}, B {b:.2f}), more than {TOLERANCE_PS:g} ps")
 print()
-if widest is not None:
-    print(f"note: port paths are reported, not judged; the largest difference is {widest[0]:.2f} ps ({widest[1]})")
+for mode in arguments.modes:
+    if mode in worst:
+        print(f"worst difference: {mode} {worst[mode][0]:.2f} ps ({worst[mode][1]})")
 for fault in faults:
     print(f"HANDOFF SDC FAIL {fault}")
 if faults:
     print("HANDOFF SDC FAIL")
     sys.exit(1)
-print(f"HANDOFF SDC PASS: {len(jobs)} sessions, worst setup and hold within {TOLERANCE_PS:g} ps, no warning in B")
+print(f"HANDOFF SDC PASS: {len(jobs)} sessions, the worst slack of all paths, from the inputs and to the outputs "
+      f"and of each interface within {TOLERANCE_PS:g} ps, no warning in B")

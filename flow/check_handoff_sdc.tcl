@@ -29,19 +29,31 @@ if {$::env(SESSION) eq "A"} {
 read_sdc $::env(SDC)
 
 # WORST SLACK
-# Over all paths, and over the paths from and to the data ports alone, which the reference pins set. The
-# search gives the worst path of each group.
+# Over all paths, over the paths from and to the data ports, and over those of each interface, which its
+# reference pin sets. The search gives the worst path of each group.
 report_units
 puts "slack: setup [format %.4f [worst_slack -max]]"
 puts "slack: hold [format %.4f [worst_slack -min]]"
+set interfaces {client {cl0_* cl1_*} line ln_* register rg_* scan {scan_in* scan_out*}}
 foreach {name side ports} [list inputs -from [all_inputs -no_clocks] outputs -to [all_outputs]] {
-    foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 1]
-        if {![llength $paths]} {
-            puts "no $check path from or to the $name"
+    set groups [list "" $ports]
+    foreach {interface patterns} $interfaces {
+        set members [get_ports -quiet $patterns -filter "direction == [string range $name 0 end-1]"]
+        if {![llength $members]} {
+            puts "no $interface $name"
             continue
         }
-        set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
-        puts "slack: $check $name [format %.4f $slack]"
+        lappend groups " $interface" $members
+    }
+    foreach {interface members} $groups {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths $side $members -path_delay $delay -group_path_count 1]
+            if {![llength $paths]} {
+                puts "no $check path from or to the$interface $name"
+                continue
+            }
+            set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+            puts "slack: $check $name$interface [format %.4f $slack]"
+        }
     }
 }

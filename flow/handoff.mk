@@ -2,9 +2,9 @@ HANDOFF ?= build/handoff
 MAIN_MODE = $(basename $(notdir $(MAIN_SDC)))
 HANDOFF_ENV = BUILD=$(BUILD) HANDOFF=$(HANDOFF) MAIN_MODE=$(MAIN_MODE)
 VIEWS = beryl_fcx.lef \
-	$(foreach mode,$(MODES),beryl_fcx_$(mode).sdc $(foreach corner,$(CORNERS),beryl_fcx_$(mode)_$(corner).lib))
+	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),beryl_fcx_$(mode)_$(corner).sdc beryl_fcx_$(mode)_$(corner).lib))
 
-.PHONY: handoff views handoff-sdc-check handoff-sdc-check-selftest sta-libraries
+.PHONY: handoff handoff-sdcs views handoff-sdc-check handoff-sdc-check-selftest sta-libraries
 
 # LIBRARY COPIES FOR OPENSTA
 # The kit's clock gates carry the open gate's condition on their fall arc, and OpenSTA then passes no rising edge
@@ -18,14 +18,9 @@ sta-libraries:
 	@python3 flow/icg_arcs.py $(STA_LIBS) $(SEQ_LIBS) > $(BUILD)/sta_libs.log || { cat $(BUILD)/sta_libs.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, a SPEF for each corner, a timing view for each mode and corner, and a standalone SDC
-# for each mode. Every mode and corner is timed in a session of its own, and the main mode's sessions come
-# first, because they write the SPEF that the other modes read.
-#
-# The SDC of each mode takes its reference pins in OpenSTA, the timer of sign-off, with all three corners
-# loaded, one thread a mode beside the other timing views. The router's timer took a core register as the
-# reference in shift that OpenSTA sees with no rising scan_clk edge, which left every port of that mode
-# unconstrained.
+# GDS, abstract, netlist, a SPEF for each corner, a timing view and a standalone SDC for each mode and corner.
+# Every mode and corner is timed in a session of its own, and the main mode's sessions come first, because they
+# write the SPEF that the other modes read.
 define handoff_views
 	for mode in $(1); do for corner in $(CORNERS); do \
 		log=$(BUILD)/handoff_$${mode}_$$corner.log; \
@@ -34,23 +29,32 @@ define handoff_views
 	done; done
 endef
 
+# The SDC sessions run four at a time, one thread each, beside the timing views of the other modes.
+HANDOFF_SDC_JOBS ?= 4
+
 handoff: $(BUILD)/final.gds sta-libraries
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/beryl_fcx*
 	@$(call handoff_views,$(MAIN_MODE))
-	@pids=; for mode in $(MODES); do \
-		STA_LIBS=$(STA_LIBS) HANDOFF=$(HANDOFF) MODE=$$mode sta -no_splash -exit flow/handoff_sdc.tcl \
-			> $(BUILD)/handoff_sdc_$$mode.log 2>&1 & pids="$$pids $$!"; \
-	done; \
+	@$(MAKE) -j $(HANDOFF_SDC_JOBS) handoff-sdcs > $(BUILD)/handoff_sdcs.log 2>&1 & pid=$$!; \
 	status=0; ( $(call handoff_views,$(filter-out $(MAIN_MODE),$(MODES))) ) || status=1; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for mode in $(MODES); do \
-		log=$(BUILD)/handoff_sdc_$$mode.log; \
-		grep -q "^wrote " $$log && grep "^reference:" $$log || { tail -20 $$log; status=1; }; \
-	done; exit $$status
+	wait $$pid || { cat $(BUILD)/handoff_sdcs.log; status=1; }; exit $$status
 	@sed -i '1{/generated-by:/d}' $(HANDOFF)/beryl_fcx.lef $(HANDOFF)/beryl_fcx_*_*.lib
 	cp $(BUILD)/final.gds $(HANDOFF)/beryl_fcx.gds
 	@ls $(HANDOFF)
+
+# The SDC of a mode and corner takes its reference pins in OpenSTA, the timer of sign-off, with that corner
+# alone loaded, as sign-off times it. The router's timer took a core register as the reference in shift that
+# OpenSTA sees with no rising scan_clk edge, which left every port of that mode unconstrained.
+HANDOFF_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/beryl_fcx_$(mode)_$(corner).sdc))
+
+handoff-sdcs: $(HANDOFF_SDCS)
+
+$(HANDOFF)/beryl_fcx_%.sdc: FORCE
+	@log=$(BUILD)/handoff_sdc_$*.log; \
+	STA_LIBS=$(STA_LIBS) HANDOFF=$(HANDOFF) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		sta -no_splash -exit flow/handoff_sdc.tcl > $$log 2>&1; \
+	grep -q "^wrote $@$$" $$log && grep "^reference:" $$log || { tail -20 $$log; exit 1; }
 
 # REPOSITORY VIEWS
 # What chip integration reads without building, from a fresh hand-off.
@@ -69,18 +73,28 @@ handoff-sdc-check: sta-libraries
 	STA_LIBS=$(STA_LIBS) python3 flow/check_handoff_sdc.py --handoff $(HANDOFF) --out $(BUILD)/handoff_sdc_check \
 		--modes $(MODES) --corners $(CORNERS) --jobs $(SDC_CHECK_JOBS)
 
-# The check must fail on a hand-off SDC with one budget changed, for the slack and for nothing else.
+# The check must fail on a hand-off SDC with one budget changed, on exactly the rows named and for nothing else.
+# The wrong line budget moves the worst setup path of all. The wrong client budget moves only the client ports'
+# paths, which no row but their own sees.
 SDC_SELFTEST = $(BUILD)/handoff_sdc_selftest
+SDC_SELFTEST_CASES = wrong_line_budget:setup,setup.outputs,setup.outputs.line \
+	wrong_client_budget:setup.inputs.client,setup.outputs.client
 
 handoff-sdc-check-selftest: sta-libraries
-	@mkdir -p $(SDC_SELFTEST)
-	sed -f tests/cases/wrong_line_budget.sed $(HANDOFF)/beryl_fcx_gfc32.sdc > $(SDC_SELFTEST)/beryl_fcx_gfc32.sdc
-	@if cmp -s $(HANDOFF)/beryl_fcx_gfc32.sdc $(SDC_SELFTEST)/beryl_fcx_gfc32.sdc; then \
-		echo "the wrong budget changed nothing"; exit 1; fi
-	@if STA_LIBS=$(STA_LIBS) python3 flow/check_handoff_sdc.py --handoff $(HANDOFF) --sdc-dir $(SDC_SELFTEST) --out $(SDC_SELFTEST) \
-		--modes gfc32 --corners slow --jobs 2 > $(SDC_SELFTEST)/check.log 2>&1; then \
-		cat $(SDC_SELFTEST)/check.log; echo "the check passed a wrong line budget"; exit 1; fi
-	@grep "HANDOFF SDC FAIL gfc32 slow: setup slack differs" $(SDC_SELFTEST)/check.log \
-		&& ! grep "HANDOFF SDC FAIL .*:" $(SDC_SELFTEST)/check.log | grep -v "slack differs" \
-		|| { tail -20 $(SDC_SELFTEST)/check.log; echo "the check failed for another reason"; exit 1; }
-	@echo "the check finds the wrong line budget, as it must"
+	@for entry in $(SDC_SELFTEST_CASES); do \
+		case=$${entry%%:*}; expected=$$(echo $${entry##*:} | tr ,. '\n '); folder=$(SDC_SELFTEST)/$$case; \
+		mkdir -p $$folder; \
+		sed -f tests/cases/$$case.sed $(HANDOFF)/beryl_fcx_gfc32_slow.sdc > $$folder/beryl_fcx_gfc32_slow.sdc; \
+		if cmp -s $(HANDOFF)/beryl_fcx_gfc32_slow.sdc $$folder/beryl_fcx_gfc32_slow.sdc; then \
+			echo "$$case changed nothing"; exit 1; fi; \
+		if STA_LIBS=$(STA_LIBS) python3 flow/check_handoff_sdc.py --handoff $(HANDOFF) --sdc-dir $$folder \
+			--out $$folder --modes gfc32 --corners slow --jobs 2 > $$folder/check.log 2>&1; then \
+			cat $$folder/check.log; echo "the check passed $$case"; exit 1; fi; \
+		grep "HANDOFF SDC FAIL .*:" $$folder/check.log; \
+		found=$$(sed -n 's/^HANDOFF SDC FAIL gfc32 slow: \(.*\) slack differs .*/\1/p' $$folder/check.log); \
+		others=$$(grep -c "HANDOFF SDC FAIL .*:" $$folder/check.log); \
+		if [ "$$(echo "$$found" | sort)" != "$$(echo "$$expected" | sort)" ] \
+			|| [ $$others -ne $$(echo "$$expected" | wc -l) ]; then \
+			echo "the check failed $$case on other rows or for another reason"; exit 1; fi; \
+	done
+	@echo "the check finds the wrong line and client budgets on their rows, as it must"
