@@ -105,7 +105,7 @@ $(BUILD)/timing_%.csv: $(BUILD)/timing_%.inputs
 # The tree is built in the main mode, the scan branches are balanced in shift, and the repair after the tree
 # runs in the main mode again.
 $(BUILD)/tree.inputs: FORCE | $(BUILD)/placed.odb
-	$(call checksums,$(BUILD)/placed.odb flow/tree.tcl $(FLOW_BASE) $(CONSTRAINTS))
+	$(call checksums,$(BUILD)/placed.odb flow/tree.tcl $(FLOW_BASE) $(CONSTRAINTS),$(TREE_SETTINGS))
 
 $(BUILD)/tree.odb: $(BUILD)/tree.inputs
 	$(call layout,flow/tree.tcl,,$(BUILD)/tree.log)
@@ -208,6 +208,58 @@ clock-picture: runs/clock_path_2_0.png
 runs/clock_path_2_0.png: $(BUILD)/final.odb flow/clock_picture.py flow/unit_picture.py
 	$(MAKE) clock-path
 	python3 flow/clock_picture.py $(BUILD)/final.def $(BUILD)/clock_path_gfc32_slow.csv $@ $(KIT_LEFS)
+
+# CLOCK STRUCTURES
+# CLOCK_STRUCTURE selects the core tree that the tree stage builds: release, or structure a, b or c of the
+# structures tried (Release 2.0: the core clock path, section Structures tried). The release structure adds
+# nothing to the tree stage's stamp, so that builds made before the setting keep their tree.
+.PHONY: clock-structures
+CLOCK_STRUCTURE ?= release
+TREE_SETTINGS = $(if $(filter-out release,$(CLOCK_STRUCTURE)),CLOCK_STRUCTURE=$(CLOCK_STRUCTURE))
+STRUCTURES = release a b c
+
+$(BUILD)/tree.odb: private LAYOUT_ENV += CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
+
+# Every structure is built from the committed placement in a folder of its own and timed in gfc32 with estimated
+# wires at each corner, one corner a session. The insertion and skew limits belong to the final layout and are
+# lifted here, so a session fails only when it cannot time every core pin.
+clock-structures: $(foreach structure,$(STRUCTURES),$(BUILD)/structure_$(structure)/clock_structure.txt)
+	@{ printf "%-10s %-8s %-13s %-13s %-10s %s\n" Structure Corner "Root h/l" "Worst pin h/l" Insertion Skew; \
+		cat $^; } | tee $(BUILD)/clock_structures.txt
+
+$(BUILD)/structure_%/tree.inputs: FORCE | $(BUILD)/placed.odb
+	$(call checksums,$(BUILD)/placed.odb flow/tree.tcl $(FLOW_BASE) $(CONSTRAINTS),CLOCK_STRUCTURE=$*)
+
+$(BUILD)/structure_%/tree.odb: $(BUILD)/structure_%/tree.inputs
+	ln -sf ../placed.odb $(@D)/placed.odb
+	$(call layout,flow/tree.tcl,BUILD=$(@D) CLOCK_STRUCTURE=$*,$(@D)/tree.log)
+
+$(BUILD)/structure_%/clock_structure.txt: $(BUILD)/structure_%/tree.odb flow/clock_report.tcl
+	@for corner in $(CORNERS); do \
+		log=$(@D)/clock_tree_gfc32_$$corner.log; \
+		rm -f $(@D)/clock_tree_gfc32_$$corner.csv $(@D)/clock_phase_tree_gfc32_$$corner.csv; \
+		$(LAYOUT_ENV) BUILD=$(@D) SDC=constraints/gfc32.sdc MODE=gfc32 CORNER=$$corner STAGE=tree \
+			MAX_INSERTION=Inf MAX_SKEW=Inf $(LAYOUT) flow/clock_report.tcl > $$log 2>&1; \
+		grep -q "CLOCK PASS" $$log || { tail -5 $$log; echo "structure $* at $$corner: no verdict"; exit 1; }; \
+	done
+	@for corner in $(CORNERS); do \
+		awk -F, -v structure=$* -v corner=$$corner ' \
+			function check(name, value) { \
+				if (value !~ /^-?[0-9]+\.[0-9]+$$/) { \
+					print "structure " structure " at " corner ": no " name > "/dev/stderr"; missing = 1 } } \
+			FILENAME ~ /clock_phase_/ && $$4 == "root" { root_high = $$7; root_low = $$9 } \
+			FILENAME ~ /clock_phase_/ && $$4 == "core" { pin_high = $$7; pin_low = $$9 } \
+			FILENAME !~ /clock_phase_/ && $$4 == "core" { insertion = $$7; skew = $$9 } \
+			END { \
+				check("root high phase", root_high); check("root low phase", root_low); \
+				check("worst high phase", pin_high); check("worst low phase", pin_low); \
+				check("core insertion", insertion); check("core skew", skew); \
+				if (missing) exit 1; \
+				printf "%-10s %-8s %-13s %-13s %-10s %s\n", structure, corner, root_high "/" root_low, \
+					pin_high "/" pin_low, insertion, skew }' \
+			$(@D)/clock_phase_tree_gfc32_$$corner.csv $(@D)/clock_tree_gfc32_$$corner.csv || exit 1; \
+	done > $@.new
+	@mv $@.new $@
 
 # The report must fail a skew limit that no tree meets, and report phases under a limit that none meets.
 clock-report-selftest: $(BUILD)/final.odb

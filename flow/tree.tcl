@@ -4,6 +4,19 @@ load_stage placed
 read_constraints $sdc_file
 set block [ord::get_db_block]
 
+# CORE TREE STRUCTURE
+# CLOCK_STRUCTURE is release, or a, b or c of the structures tried for the 2.0 core clock path: a builds the
+# core tree of buffers, b of INVx4 to INVx13 with each SRAM behind an inverter at its own pin, and c swaps the
+# root driver for an INVx8. The fc, line and reg trees are the same in every structure.
+set structure release
+if {[info exists ::env(CLOCK_STRUCTURE)]} {
+    set structure $::env(CLOCK_STRUCTURE)
+}
+if {$structure ni {release a b c}} {
+    puts "FLOW FAIL clock: CLOCK_STRUCTURE is $structure, not release, a, b or c"
+    exit 1
+}
+
 # SRAM CLOCKS
 # The tree builder would give the macros a tree of their own, clocked well before the flops. Their clock pins
 # are cut off here and hung on the register tree once it is built.
@@ -51,9 +64,27 @@ set port_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12
 clock_tree_synthesis -clk_nets $port_nets -root_buf BUFx12_ASAP7_75t_SL -buf_list $port_cells -max_skew 40 \
     -max_sink_slew 70
 
+# The root driver is dont_touch, which is lifted for the swap only.
+if {$structure eq "c"} {
+    set root_driver [$block findInst u_clocking.u_core_root.u_drive]
+    $root_driver setDoNotTouch 0
+    $root_driver swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+    $root_driver setDoNotTouch 1
+}
+
 set core_net [[output_net u_clocking.u_core_root.u_drive] getName]
-set tree_cells {INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets [list $core_net] -root_buf INVx13_ASAP7_75t_SL -buf_list $tree_cells \
+if {$structure eq "a"} {
+    set core_root BUFx12_ASAP7_75t_SL
+    set tree_cells $port_cells
+} elseif {$structure eq "b"} {
+    set core_root INVx13_ASAP7_75t_SL
+    set tree_cells {INVx4_ASAP7_75t_SL INVx5_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL
+        INVx13_ASAP7_75t_SL}
+} else {
+    set core_root INVx13_ASAP7_75t_SL
+    set tree_cells {INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
+}
+clock_tree_synthesis -clk_nets [list $core_net] -root_buf $core_root -buf_list $tree_cells \
     -max_skew 40 -max_sink_slew 70
 
 # SRAM BRANCHES
@@ -61,7 +92,7 @@ clock_tree_synthesis -clk_nets [list $core_net] -root_buf INVx13_ASAP7_75t_SL -b
 # between it and the root. In an inverter tree that net carries the clock as the leaves do. One level above the
 # leaves, through an inverter of its own, a SRAM came 20 to 40 ps after the flops, and the hold repair at its
 # inputs doubled. Each branch takes one SRAM at most, and a branch of the other polarity would take it through
-# an inverter.
+# an inverter. Structure b takes the net one level above the leaves instead, through an inverter at the SRAM pin.
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -112,17 +143,27 @@ foreach net [$block getNets] {
     set branch_driver [tree_driver $upstream]
     if {$branch_driver eq "" || ![regexp {^(BUF|INV)} [[[$branch_driver getInst] getMaster] getName]]} continue
     if {[clock_domain [[$driver getInst] findITerm A]] ne "core" || [gated $upstream]} continue
-    set upstream [[[$branch_driver getInst] findITerm A] getNet]
-    set branch_driver [tree_driver $upstream]
-    if {$branch_driver eq "" || ![regexp {^(BUF|INV)} [[[$branch_driver getInst] getMaster] getName]]} continue
-    dict set branches [$upstream getName] [list [[$branch_driver getInst] getLocation] [expr {[inversions $upstream] % 2}]]
+    if {$structure ne "b"} {
+        set upstream [[[$branch_driver getInst] findITerm A] getNet]
+        set branch_driver [tree_driver $upstream]
+        if {$branch_driver eq "" || ![regexp {^(BUF|INV)} [[[$branch_driver getInst] getMaster] getName]]} continue
+    }
+    set inverted [expr {[inversions $upstream] % 2}]
+    if {$structure eq "b" && !$inverted} continue
+    dict set branches [$upstream getName] [list [[$branch_driver getInst] getLocation] $inverted]
 }
 if {![dict size $branches]} {
     puts "FLOW FAIL clock: no branch net of ungated leaves on the core tree for the SRAMs"
     exit 1
 }
+# The buffer tree of structure a has fewer such branches than there are SRAMs. Once every branch has one, the
+# remaining SRAMs go on the nearest branch again.
 set sram_inverter INVx13_ASAP7_75t_SL
+set all_branches $branches
 foreach pin $sram_clocks {
+    if {![dict size $branches]} {
+        set branches $all_branches
+    }
     set sram [$pin getInst]
     lassign [$sram getLocation] x y
     set best ""
@@ -143,8 +184,12 @@ foreach pin $sram_clocks {
         [$inverter findITerm A] connect [$block findNet $best]
         [$inverter findITerm Y] connect $sram_net
         $pin connect $sram_net
-        lassign [lindex [dict get $branches $best] 0] driver_x driver_y
-        $inverter setLocation $driver_x $driver_y
+        if {$structure eq "b"} {
+            lassign [$pin getAvgXY] found inverter_x inverter_y
+        } else {
+            lassign [lindex [dict get $branches $best] 0] inverter_x inverter_y
+        }
+        $inverter setLocation $inverter_x $inverter_y
         $inverter setPlacementStatus PLACED
         puts "clock: [$sram getName] on $best through $name"
     } else {
