@@ -482,9 +482,11 @@ clean:
 include tests/bench.mk
 include tests/netlist.mk
 include tests/fold.mk
+include tests/docs.mk
 
 .PHONY: ci
 ci:
+	$(MAKE) docs-check docs-check-selftest
 	signoff run signoff/beryl_fcx.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 	$(MAKE) bench-faults
 	$(MAKE) bench-sim clock-switch clock-switch-selftest
