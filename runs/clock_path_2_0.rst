@@ -30,39 +30,96 @@ each corner's SDF at 1 fs (runs/clock_switch_netlist.rst).
 Structures tried
 ----------------
 
-Each structure was first judged at the tree stage with estimated wires,
-after the tree was built on a placed layout with only the root edited, in
-gfc32 with its phases at three corners from flow/clock_report.tcl. A to C
-ran on 1.0's placement. The root edits and the tree settings were made by
-scratch copies of the tree script that are not in the repository, so this
-table cannot be reproduced from it. Phases are in ps, the shortest high and
-low phase at the root and over all core clock pins.
+Every structure keeps the port buffers and the fc, line and reg trees of
+the release, and differs only in the core tree, its root driver and the
+SRAM connection. flow/tree.tcl builds each of them when CLOCK_STRUCTURE is
+set:
 
-==============================  =======  ===========  ===========  =========  ====
-Structure                       Corner   Root         Worst pin    Insertion  Skew
-==============================  =======  ===========  ===========  =========  ====
-1.2, routed (OR3x4, buffers)    slow     505.5/435.7  513.2/418.2  342.4      34.6
-                                typical  493.0/448.2  499.3/434.7  258.4      26.7
-                                fast     486.7/454.4  492.1/443.2  214.8      24.6
-A: NOR3x2 and INVx13 root,      slow     474.9/466.2  481.8/448.6  385.7      55.9
-buffer tree                     typical  471.5/469.7  476.1/455.7  303.3      49.9
-                                fast     469.7/471.5  472.8/459.9  259.7      49.9
-B: A's root, inverter tree      slow     472.3/468.9  469.6/465.0  382.4      42.7
-(INVx4 to INVx13), SRAMs        typical  470.8/470.4  470.3/467.3  300.2      38.8
-through an inverter             fast     469.8/471.3  469.2/467.7  258.3      37.4
-C: NOR3x2 and INVx8 root,       slow     471.6/469.6  470.7/466.3  370.9      39.6
-inverter tree (INVx6 to         typical  471.1/470.0  471.2/464.2  289.1      34.6
-INVx13)                         fast     470.7/470.4  470.4/463.6  249.9      35.9
-==============================  =======  ===========  ===========  =========  ====
+=========  =================  ===============  ===============================
+Structure  Root               Core tree        SRAM clock pins
+=========  =================  ===============  ===============================
+release    NOR3x2 and INVx13  INVx6 to INVx13  branch two levels above an
+                                               ungated leaf
+a          NOR3x2 and INVx13  BUFx4 to BUFx12  as the release
+b          NOR3x2 and INVx13  INVx4 to INVx13  own INVx13 at the pin, fed one
+                                               level above an ungated leaf
+c          NOR3x2 and INVx8   INVx6 to INVx13  as the release
+=========  =================  ===============  ===============================
 
-A removed 27 ps of loss at the root but kept the buffers' 17 ps below it.
-B and C cancel the tree's own loss in pairs of inverting stages, and what
-is left is spread over the pins by a few ps either way: an inverter rises
-2 to 3.5 ps slower than it falls, so a pair cancels only where its two
-loads match, and the unit clock gates add -8 to +3 ps by size and load.
-C's root with a weaker inverter moved nothing measurable, and INVx13 was
-kept for its drive. INVx4 left the small reg_clk tree unbuilt on 2.0's
-placement (CTS-0900), so the tree uses INVx6 to INVx13.
+A to C first ran on 1.0's placement, built by scratch copies of the tree
+script that were never committed, so their table could not be reproduced.
+The figures below replace it. They come from ``make clock-structures`` on
+the commit of this record, which builds the tree stage of each structure
+from 2.0's placement in a folder of its own and times it in gfc32 with
+estimated wires, one corner a session, with flow/clock_report.tcl. They
+are taken before the shift balance, the repair and routing, so they
+compare the structures with each other and not with the routed release
+below. Phases are in ps, the shortest high and low phase at the root and
+over all core clock pins.
+
+=========  =======  ===========  ===========  =========  ====
+Structure  Corner   Root         Worst pin    Insertion  Skew
+=========  =======  ===========  ===========  =========  ====
+release    slow     473.8/467.4  469.4/464.2  358.2      52.1
+           typical  471.4/469.8  469.9/465.5  287.2      47.0
+           fast     469.7/471.5  469.2/467.1  251.3      44.3
+a          slow     473.8/467.4  476.8/449.3  372.6      94.2
+           typical  471.4/469.8  473.8/453.0  295.7      77.3
+           fast     469.7/471.5  471.6/456.0  263.6      76.8
+b          slow     473.7/467.5  475.2/459.8  371.0      57.5
+           typical  471.4/469.8  471.0/466.0  292.3      50.6
+           fast     469.7/471.5  468.3/467.7  251.5      47.2
+c          slow     473.4/467.8  470.0/463.0  378.7      46.4
+           typical  471.9/469.3  471.6/462.5  307.2      54.2
+           fast     470.6/470.6  470.7/463.9  271.7      59.3
+=========  =======  ===========  ===========  =========  ====
+
+The tree builder's summary of each core tree, from the tree logs of the
+same run:
+
+=========  =====  =======  =========
+Structure  Cells  Levels   Wire (um)
+=========  =====  =======  =========
+release    534    7 to 9   28,584
+a          257    5 to 6   26,665
+b          649    7 to 10  28,006
+c          646    9 to 12  29,608
+=========  =====  =======  =========
+
+A still loses at the buffers. Its root phases are the release's, since the
+root is the same, but its worst low phase lies 15.5 to 18.1 ps under the
+root's, against 3.2 to 4.4 ps with the release's inverters. That is the
+17 ps that the old table showed. Its skew of 77 to 94 ps has two causes,
+which a scratch timing session on the same tree showed at the slow corner.
+The flops alone spread 61.7 ps (310.9 to 372.6 ps), and the SRAMs, two
+buffer levels above the leaves, arrive from 278.3 ps. The buffer tree has
+seven such branches for eight SRAMs, so pending banks 1 and 3 share one.
+
+B and C cancel the tree's loss in pairs of stages, as before, and what is
+left comes from pairs whose two loads differ. Their worst low phase lies
+3.8 to 7.7 ps under the root's. B's SRAMs come last, at 357.3 to 371.0 ps
+at the slow corner against 350.7 ps for the latest flop, and they set its
+insertion. The routed trials below found the same for an inverter at the
+SRAM pin.
+
+C's weaker root driver moved the root's phases by 0.4 to 0.9 ps, so the
+old finding stands, and INVx13 stays for its drive. The tree under it came
+out 9 to 12 levels deep, however, and its insertion is 20.0 to 20.5 ps
+later than the release's at every corner. The old table had C as the
+earliest tree, and on 2.0's placement it is the latest. Its skew is the
+lowest at the slow corner (46.4 ps) and the highest but A's at the other
+two.
+
+The release has the lowest insertion at every corner, with B 0.2 ps behind
+it at the fast corner. Its worst low phase is the best at the slow corner,
+while B's is 0.5 and 0.6 ps better at the typical and fast corners. INVx4
+in the same call as the fc, line and reg trees left the small reg_clk tree
+unbuilt on 2.0's placement (CTS-0900), so every structure keeps that call
+as the release has it, and b uses INVx4 in the core call only.
+
+Not checked: a to c were not taken through the balance, repair and
+routing, and b's list includes INVx5, since the old B's exact list was not
+kept.
 
 Chosen path
 -----------
@@ -175,3 +232,69 @@ from the pins to the root and on to this sink.
 Not covered: the timer's phases use late arrivals for both edges, and the
 simulation watches 48 of the 14,474 pins at one phase relation of ck_a and
 ck_b.
+
+Route of the latest core sink
+-----------------------------
+
+runs/clock_path_2_0.png draws the path to the latest core sink running
+south from the root at the north edge to the middle of the die and then
+back north-east. We read its levels on the final layout with
+flow/clock_path.tcl as ``make clock-path`` runs it (gfc32, slow corner)
+and on the release's tree stage from ``make clock-structures``, both on
+the commit of this record. The loads of each level and the clock pins
+below it were read in a scratch session on the same databases. The die is
+187.9 um wide and 150.4 um high. Every level stands at the same place in
+both layouts. The tree builder placed it, the detailed placement at the
+tree stage moved no cell, and nothing later moved it. Places are those of
+the output pins, and the tree's cells are named without the suffix
+``__022447_``.
+
+===================  ======  ============  =====  ======  ============  ===========
+Level                Cell    Place (um)    Loads  Pins    Their centre  Arrival (ps),
+                                                  below   (um)          final/tree
+===================  ======  ============  =====  ======  ============  ===========
+root driver          INVx13  69.4, 146.7   1      14,474  87.5, 69.8    114.7/117.2
+clkbuf_0             INVx13  72.4, 101.7   1      14,474  87.5, 69.8    131.3/135.3
+clkbuf_1_0_0         INVx13  90.6, 59.8    3      14,474  87.5, 69.8    161.3/168.4
+clkbuf_2_1_0         INVx13  76.4, 101.1   3      4,104   62.0, 109.7   191.0/201.3
+clkbuf_3_5_0         INVx11  98.8, 93.3    6      1,819   96.8, 95.5    225.4/238.1
+clkbuf_5_20__f       INVx6   103.3, 92.5   2      281     105.5, 96.3   247.1/260.9
+clkbuf_leaf_36       INVx8   97.0, 99.8    9      127     103.3, 100.1  283.5/294.8
+clockgate$_855       ICGx5   103.7, 104.4  14     14      107.7, 104.7  331.5/347.9
+drained_device[14]   flop    114.0, 106.0                               333.1/349.9
+===================  ======  ============  =====  ======  ============  ===========
+
+The builder hangs all 14,474 core clock pins on one level-1 inverter and
+places it near their centre, 10 um south of it at 59.8 um, which is 40% of
+the die's height from the south edge. Below it each level stands near the
+centre of what it drives. Levels 3 to the clock gate lie within 7 um of
+the centre of their pins, and the northern level 2 sits near the centre of
+its three level-3 children (77.2, 99.1 um), east of its own pins, which
+spread from 67.1 um to the north edge. The root driver stands at the north
+edge beside the clock pins, and the level-0 inverter halfway down to
+level 1. A path into the north of the die therefore runs south to the
+middle and back. The other two level-2 branches (5,161 and 5,209 pins,
+centred at 54.4 and 53.6 um) lie on the way south, and this sink's branch
+(4,104 pins) is the one that turns back.
+
+Between level 0 and level 2 the path runs 60.1 um to level 1 and 55.5 um
+back, where levels 0 and 2 stand 4.6 um apart, so the turn adds about
+111 um of wire. Its two stages take 59.7 ps on the final layout (30.0 and
+29.7 ps) and 66.0 ps at the tree stage, about twice what an INVx13 stage
+on 50 um of wire takes above them (13.6 and 16.7 ps). In a scratch what-if
+at the tree stage, with nothing saved, level 2 was fed from a new INVx13
+beside level 0. The two stages then took 29.9 ps, and this sink's clock
+arrived 40.4 ps earlier (309.5 against 349.9 ps). On the final layout the
+turn costs about 30 ps, 9% of the 333.1 ps insertion.
+
+The turn does not set the skew. The builder balanced the other branches to
+this one. On the final layout the latest pins of the other two level-2
+branches arrive at 332.4 and 329.2 ps, and the 45.6 ps of skew lies
+between this sink and the SRAM of pending bank 1 (287.6 ps) on the western
+branch. In the what-if, without a new balance, the latest core pin moved
+only from 358.2 to 349.4 ps, and the skew grew from 52.1 to 70.4 ps
+because this branch then came early. The whole tree carries the turn's
+delay through its balance, so a shorter insertion needs every branch
+balanced to a lower target. The next tree job can try a first split nearer
+the root driver for that. We have not built such a tree, and the release
+structure is unchanged.
