@@ -254,46 +254,56 @@ estimates:
 Views
 -----
 
-Release 2.0 is the current release. Its views are in views/, where ``make
-handoff`` and ``make views`` rebuild them from the RTL. The ports, pins and
-outline are those of 1.0, so the abstract differs from the earlier ones only
-inside the block. The views of 1.0 to 1.2.1 stay at their tags. The
-netlist, the GDS and the SPEF are not committed. ``make signoff`` rebuilds
-everything from the RTL and runs the whole sign-off, which proves the
-committed views equal to a fresh build. MODE is gfc32, gfc16 or shift, and CORNER is
-slow, typical or fast.
+Release 2.0.1 is the current release. It keeps the layout of 2.0 and adds
+a constraint file for each mode and corner. Its views are in views/, where
+``make handoff`` and ``make views`` rebuild them from the RTL. The ports,
+pins and outline are those of 1.0, so the abstract differs from the earlier
+ones only inside the block. The views of 1.0 to 1.2.1 stay at their tags.
+The netlist, the GDS and the SPEF are not committed. ``make signoff``
+rebuilds everything from the RTL and runs the whole sign-off, which proves
+the committed views equal to a fresh build. MODE is gfc32, gfc16 or shift,
+and CORNER is slow, typical or fast.
 
-======================  ===================================  ===================
-View                    File                                 Target
-======================  ===================================  ===================
-Abstract                views/beryl_fcx.lef                  handoff, views
-Timing, mode, corner    views/beryl_fcx_MODE_CORNER.lib      handoff, views
-Constraints, per mode   views/beryl_fcx_MODE.sdc             handoff, views
-Netlist                 build/handoff/beryl_fcx.v            handoff
-Layout                  build/handoff/beryl_fcx.gds          handoff
-Parasitics, per corner  build/handoff/beryl_fcx_CORNER.spef  handoff
-======================  ===================================  ===================
+=========================  ===================================  ===================
+View                       File                                 Target
+=========================  ===================================  ===================
+Abstract                   views/beryl_fcx.lef                  handoff, views
+Timing, mode and corner    views/beryl_fcx_MODE_CORNER.lib      handoff, views
+Constraints, mode and      views/beryl_fcx_MODE_CORNER.sdc      handoff, views
+corner
+Netlist                    build/handoff/beryl_fcx.v            handoff
+Layout                     build/handoff/beryl_fcx.gds          handoff
+Parasitics, per corner     build/handoff/beryl_fcx_CORNER.spef  handoff
+=========================  ===================================  ===================
+
+Each mode at each corner is timed with the timing view and the constraint
+file of that mode and corner, for example beryl_fcx_shift_fast.lib with
+beryl_fcx_shift_fast.sdc for hold in shift at the fast corner. The
+constraint files of one mode differ only in their reference pins: the port
+budgets count from the register nearest the mean arrival of each clock at
+that corner, as the project's constraints do.
 
 The Liberty views are written without input drivers. The chip gives its own,
 and a driver inside every arc would hide hold at the top. The shift views
 time the scan ports against scan_clk, so chip-level timing in shift reads
-them rather than the gfc32 view. Each mode's constraints are self-contained,
-with the reference pins resolved on the final layout and a reason given for
-every exception. They keep the few lines of Tcl of the project's constraints
+them rather than the gfc32 view. Each constraint file is self-contained,
+with the reference pins resolved on the final layout at its corner and a
+reason given for every exception. They keep the few lines of Tcl of the project's constraints
 (a variable, a procedure that leaves out the unread rg_addr bits, a loop over
 the clocks), so the reading tool must take Tcl in an SDC, as OpenSTA does.
 
 ``make handoff-sdc-check`` times the hand-off netlist and SPEF in OpenSTA in
 each mode at each corner, once with the project's constraints and once with
-the hand-off SDC alone, and fails on a warning in the second or on a
-difference of more than 1 ps in the worst setup or hold slack. On the release
-layout both agree to 0.00 ps in every mode and corner. The worst slack from
-the inputs and to the outputs is printed beside them. It agrees within 0.8 ps
-in gfc32 and gfc16, and differs by up to 4.0 ps in shift (setup to the
-outputs at the slow corner), because one reference pin serves all three
-corners and no register lies within 1 ps of scan_clk's mean arrival at every
-corner. The kit's clock gates carry the open
-gate's condition on their fall arc from CLK to GCLK, and with it OpenSTA
+the hand-off SDC of that mode and corner alone. It fails on a warning in the
+second, or on a difference of more than 1 ps in the worst setup or hold
+slack of all paths, from the inputs, to the outputs, or from and to the
+ports of each interface (client, line, register, scan). On the release
+layout both agree to 0.00 ps in every row. Up to release 2.0 one file per
+mode served all three corners, and shift hold at the fast corner differed
+by 3.54 ps.
+
+The kit's clock gates carry the open gate's condition on their fall arc
+from CLK to GCLK, and with it OpenSTA
 passes no rising edge through a gate that case analysis holds open. In shift
 that leaves every register behind the scan leg of the core mux untimed
 (21,090 of 21,934 register clock pins). The check and the SDC generator read

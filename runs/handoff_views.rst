@@ -65,3 +65,9 @@ that integration reads without building (the abstract, nine Liberty views
 and three SDCs) are committed in views/, and the sign-off's rebuilt check
 holds them equal to a fresh ``make handoff``. The netlist, the GDS and the
 SPEF are not committed.
+
+Since release 2.0.1 the hand-off writes one SDC for each mode and corner,
+each with the reference pins that the project's constraints take at that
+corner, and the check judges the port rows too (Release 2.0.1, section
+Hand-off constraints). An integrator reads beryl_fcx_MODE_CORNER.sdc with
+beryl_fcx_MODE_CORNER.lib.
