@@ -239,7 +239,7 @@ signoff-1.1`` were not run for this release.
 Release 2.0
 -----------
 
-Release 2.0 is commit 672f277 with its records and is the current release. It is a new full
+Release 2.0 is commit 672f277 with its records. It is a new full
 layout from the RTL on the frozen outline of 187.920 x 150.390 um, in place
 of 1.0's layout and the two ECOs on it.
 
@@ -281,3 +281,45 @@ Open in 2.0: the core clock phase miss, the ck_sel rules that the RTL does not e
 mutants, the bank-full hold covered only by the model, the DRC windows and
 LVS without device extraction, and the shift port paths of the hand-off
 SDC.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is the current release. It keeps the RTL, floorplan, tree
+and routing of 2.0, so its GDS is 2.0's, and changes the hand-off and the
+records.
+
+- The hand-off writes an SDC for each mode and corner
+  (beryl_fcx_MODE_CORNER.sdc), each with the reference pins that the
+  project's constraints take at that corner. An integrator times a mode and
+  corner with its Liberty view and its SDC. The three per-mode SDCs of 2.0
+  are gone.
+- ``make handoff-sdc-check`` judges the worst slack of all paths, from the
+  inputs, to the outputs and of each interface, within 1 ps. On the 2.0
+  layout 2.0's per-mode files differ by up to 10.81 ps (shift, fast corner,
+  client inputs), and 2.0.1's files by 0.00 ps in every row.
+- ``make clock-structures`` rebuilds the clock structures of the
+  clock-path record, and ``make docs-check`` joins ``make ci``.
+- The worst path of each mode is excerpted in Release 2.0.1: worst paths by
+  mode.
+
+The GDS that ``make handoff`` writes from the release commit has the
+SHA-256 of 2.0:
+
+::
+
+   a337e9ca8f502cee9ed00a9e4950083f21e1df792d162516a947b8886074bd0f  beryl_fcx.gds
+
+From a clean checkout of c1d58bd, ``make signoff RECORD=1`` gave SIGNOFF
+PASS (29 passed), every layout check and self-test passed, and it exited 0
+in 98 min (run ``release_2_0_1``). Every sign-off figure equals 2.0's:
+setup +94.8 ps (gfc32, slow corner), hold +6.9 ps (shift, fast corner),
+drop 1.46% and 0.97%, 62.1 mW, 58,792 cells, coverage 98.4% and 98.0%,
+mutants 28 of 30 and 20 of 20. The run with ``--release`` is made on the
+release commit, which holds these records.
+
+Open in 2.0.1: the core clock phase miss (464.7 ps by the timer, 463.2 ps
+in simulation, slow corner, against 470.6 ps), the ck_sel rules C2 and C3
+that integration keeps and the RTL does not enforce, the two surviving
+mutants, the bank-full hold covered only by the model, the DRC deck's
+sampled windows and LVS without device extraction.

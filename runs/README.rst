@@ -65,6 +65,15 @@ Records
 - ``gate_level_time.rst``: the gate-level run that timed out on a slower
   machine, the split of the directed test, and the wall time of every
   gate-level run in a whole sign-off.
+- ``clock_path_2_0.rst``: the core clock path of 2.0 built to keep both
+  phases of ck_a, the structures tried (``make clock-structures``), and the
+  route of the latest core sink.
+- ``release_2_0.rst``: the new full layout of 2.0 with both ECOs in place,
+  spare cells, and its sign-off.
+- ``release_2_0_1.rst``: the hand-off SDC for each mode and corner, its
+  check before and after, and the sign-off of release 2.0.1.
+- ``worst_paths_2_0_1.rst``: the worst setup and hold path of each mode on
+  the 2.0 layout, and what limits each.
 
 Outline
 -------
