@@ -48,8 +48,8 @@ c          NOR3x2 and INVx8   INVx6 to INVx13  as the release
 
 A to C first ran on 1.0's placement, built by scratch copies of the tree
 script that were never committed, so their table could not be reproduced.
-The figures below replace it. They come from ``make clock-structures`` on
-the commit of this record, which builds the tree stage of each structure
+The figures below replace it. They come from ``make clock-structures`` at
+commit 641f389 (run ``clock_structures_2_0``), which builds the tree stage of each structure
 from 2.0's placement in a folder of its own and times it in gfc32 with
 estimated wires, one corner a session, with flow/clock_report.tcl. They
 are taken before the shift balance, the repair and routing, so they
@@ -240,8 +240,8 @@ runs/clock_path_2_0.png draws the path to the latest core sink running
 south from the root at the north edge to the middle of the die and then
 back north-east. We read its levels on the final layout with
 flow/clock_path.tcl as ``make clock-path`` runs it (gfc32, slow corner)
-and on the release's tree stage from ``make clock-structures``, both on
-the commit of this record. The loads of each level and the clock pins
+and on the release's tree stage from ``make clock-structures``, both at
+commit 641f389 on the layout that 2.0 and 2.0.1 share. The loads of each level and the clock pins
 below it were read in a scratch session on the same databases. The die is
 187.9 um wide and 150.4 um high. Every level stands at the same place in
 both layouts. The tree builder placed it, the detailed placement at the

@@ -29,3 +29,4 @@ release_1_2,26f7644,ECO on the 1.1 layout; routed (GDS) and signed off for relea
 release_1_2_1,04a9ad1,bench change on the 1.2 layout; routed (GDS) and signed off for release,71.7,0.0,9.5,,0,12244.3,57210
 release_2_0,672f277,new full layout; routed (GDS) and sign-off PASS,94.8,0.0,6.9,,0,12012.0,58792
 release_2_0_1,c1d58bd,hand-off SDC by corner on the 2.0 layout; routed (GDS) and sign-off PASS,94.8,0.0,6.9,,0,12012.0,58792
+clock_structures_2_0,641f389,tree stage of four core tree structures on the 2.0 placement (estimated wires; no slack taken),,,,,,,
