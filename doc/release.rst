@@ -315,8 +315,11 @@ PASS (29 passed), every layout check and self-test passed, and it exited 0
 in 98 min (run ``release_2_0_1``). Every sign-off figure equals 2.0's:
 setup +94.8 ps (gfc32, slow corner), hold +6.9 ps (shift, fast corner),
 drop 1.46% and 0.97%, 62.1 mW, 58,792 cells, coverage 98.4% and 98.0%,
-mutants 28 of 30 and 20 of 20. The run with ``--release`` is made on the
-release commit, which holds these records.
+mutants 28 of 30 and 20 of 20. On the release commit 92d0848 (tag
+``v2.0.1``), which holds these records, ``signoff run
+signoff/beryl_fcx.toml --release`` on the same build gave SIGNOFF PASS (30
+passed, the record among them; frozen, antenna, levels and faults not
+applicable) in 85 min. CI passed on 92d0848 in 913 s.
 
 Open in 2.0.1: the core clock phase miss (464.7 ps by the timer, 463.2 ps
 in simulation, slow corner, against 470.6 ps), the ck_sel rules C2 and C3

@@ -125,8 +125,18 @@ Coverage, lines and branches               98.4%, 98.0%
 Mutants caught                             28 of 30, 20 of 20
 =========================================  ==================
 
-The run with ``--release`` is made on the release commit, which holds
-these records, on the same build.
+The run with ``--release`` on the release commit 92d0848, which holds
+these records, on the same build (``signoff run signoff/beryl_fcx.toml
+--release -j 7``) gave SIGNOFF PASS in 85 min, exit 0:
+
+::
+
+   PASS  rebuilt      19 of 19 items passed, 11 s
+   PASS  gatesim      24 of 24 items passed, 5110 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS beryl_fcx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run``, clean clone, empty HOME) passed on 92d0848 in 913 s.
 
 Still open, with their figures: the core clock phases (464.7 ps by the
 timer and 463.2 ps in simulation at the slow corner, under 470.6 ps,
