@@ -195,17 +195,22 @@ rst_fc_core_n        fc       core_rst_n or fc_rst_n (client FIFOs, fc side)
 rst_core_line_n      core     core_rst_n or line_rst_n (line FIFOs, core side)
 rst_line_core_n      line     core_rst_n or line_rst_n (line FIFOs, line side)
 rst_core_reg_n       core     core_rst_n or reg_rst_n (register handshake)
-rst_reg_core_n       reg      core_rst_n or reg_rst_n (register handshake)
+rst_reg_core_n       reg      reg_rst_n (register handshake)
 rst_cfg_n            core     reg_rst_n (configuration registers)
 rst_epoch_n          core     all four resets together (epoch)
 line_in_reset        core     line_rst_n, synchronized as a level
 fc_in_reset          core     fc_rst_n, synchronized as a level
 ===================  =======  ===================================================
 
-Every flop in the fc_clk, line_clk and reg_clk domains sits on a crossing
-with the core, so each takes the combined reset. The far side of each combined reset is released two edges of its own clock
-after the core-side synchronizer has released, and the FIFO pointers on both
-sides start together. line_in_reset and fc_in_reset pass a pulse catcher
+Every flop in the fc_clk and line_clk domains sits on a crossing with the
+core, so each takes the combined reset. The far side of each combined reset
+is released two edges of its own clock after the core-side synchronizer has
+released, and the FIFO pointers on both sides start together. The reg_clk
+side of the register handshake takes reg_rst_n alone, released in the same
+way after its core-clock twin. A core reset then leaves the host's side of an
+access as it is: the request into the core falls as soon as its acknowledge
+is taken, so an access that rg_ack has answered is never started again, and
+one not yet answered waits for the core. line_in_reset and fc_in_reset pass a pulse catcher
 ahead of their synchronizer, so a reset shorter than a core cycle is seen.
 
 The end of line_in_reset or fc_in_reset clears the exchange table and starts

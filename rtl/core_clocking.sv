@@ -242,9 +242,11 @@ module core_clocking (
     .reset_out_n (rst_line_core_n)
   );
 
+  // The register side takes reg_rst_n alone. A core reset leaves it running, so a host access that rg_ack has
+  // answered finishes its handshake, and one not yet answered waits for the core.
   reset_sync u_release_reg (
     .clock       (core_clk),
-    .reset_in_n  (core_rst_n && reg_rst_n),
+    .reset_in_n  (reg_rst_n),
     .reset_out_n (release_reg_n)
   );
 

@@ -221,7 +221,6 @@ module iu_decode (
       held_valid <= '0;
       pending <= '0;
       oldest <= 1'b0;
-      awaiting <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (sof_event[p]) begin
@@ -247,11 +246,6 @@ module iu_decode (
           pending[p] <= 1'b0;
         end
 
-        if (pop[p] && request[p].command) begin
-          awaiting[p] <= 1'b1;
-        end else if (dec_valid && dec_port == p[0]) begin
-          awaiting[p] <= 1'b0;
-        end
       end
 
       // Verdicts arrive one a cycle, so when both requests wait the one not pushed now is older.
@@ -261,6 +255,23 @@ module iu_decode (
         2'b11: oldest <= (|push) ? push[0] : oldest;
         default: oldest <= oldest;
       endcase
+    end
+  end
+
+  // COMMAND IN THE CHAIN ENGINE
+  // A command that has entered C0 is decided, and may be answered, even under drop_all, since the chain engine
+  // finishes every request in C1 to C3. Only a core reset ends the wait for that decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (pop[p] && request[p].command) begin
+          awaiting[p] <= 1'b1;
+        end else if (dec_valid && dec_port == p[0]) begin
+          awaiting[p] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -375,8 +386,9 @@ module iu_decode (
   // PACING HOLD
   // A local answer reaches the fc side through its FIFO's pointer synchronizer, later than a fall of hold_req
   // through its own. The guard keeps the hold for 15 more cycles, so no forwarded frame starts ahead of the answer.
+  // The guard and the hold are kept through drop_all, because a decision still in the chain engine is answered.
   always_ff @(posedge clk) begin
-    if (!rst_n || drop_all) begin
+    if (!rst_n) begin
       answer_guard <= '0;
       hold_req <= '0;
     end else begin

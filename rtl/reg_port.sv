@@ -111,7 +111,9 @@ module reg_port (
   logic [15:0]       clear;
 
   // REGISTER SIDE HANDSHAKE
-  // A new access starts only once the core has dropped its acknowledge of the last one.
+  // The request to the core falls as soon as its acknowledge is taken, so the core holds no part of an access
+  // that rg_ack has answered. A core reset then neither ends that handshake nor starts the access again. A new
+  // access starts only once the core has dropped its acknowledge of the last one.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
@@ -120,9 +122,9 @@ module reg_port (
       request <= 1'b1;
     end else if (request && !rg_ack && acknowledge_reg) begin
       rg_ack <= 1'b1;
+      request <= 1'b0;
     end else if (rg_ack && !rg_req) begin
       rg_ack <= 1'b0;
-      request <= 1'b0;
     end
   end
 
