@@ -51,6 +51,8 @@ int answer_count[int];
 logic [15:0] answer_bytes[int];
 bit answer_local[int];
 realtime answer_start[int];
+realtime sent_start[2][$];       // SOF launch of the latest frames sent on each port
+bit sent_local[2][$];            // that frame was a local answer
 
 function automatic void watch_word(int port, logic [7:0] ctrl, logic [63:0] data);
   if ($isunknown({ctrl, data})) return;
@@ -65,6 +67,12 @@ function automatic void watch_word(int port, logic [7:0] ctrl, logic [63:0] data
       watch_body[port].delete();
       watch_frames[port]++;
       watch_start[port] = fc_rise_time;
+      sent_start[port].push_back(fc_rise_time);
+      sent_local[port].push_back(0);
+      if (sent_start[port].size() > 64) begin
+        void'(sent_start[port].pop_front());
+        void'(sent_local[port].pop_front());
+      end
     end
     OS_EOFN, OS_EOFT, OS_EOFA: begin
       if (watch_in_frame[port] && watch_body[port].size() >= 6 && watch_body[port][1][63:56] == TYPE_FCSB &&
@@ -75,6 +83,7 @@ function automatic void watch_word(int port, logic [7:0] ctrl, logic [63:0] data
         answer_bytes[key] = watch_body[port][4][63:48];
         answer_local[key] = watch_body[port][2][31:0] == 32'h0;
         answer_start[key] = watch_start[port];
+        if (answer_local[key]) sent_local[port][sent_local[port].size() - 1] = 1;
       end
       watch_in_frame[port] = 0;
       watch_end[port] = fc_rise_time;
@@ -205,28 +214,31 @@ task automatic command_on(int port, int device, logic [15:0] ox_id, logic [7:0] 
 endtask
 
 // RESETS
-task automatic core_reset_pulse();
+realtime core_released;
+
+task automatic core_reset_pulse(realtime width = 60);
   core_rst_n = 0;
   line.design_reset = 1;
   board.core_reset();
   client0.drop_link();
   client1.drop_link();
   line.abandon();
-  #(60);
+  #(width);
   core_rst_n = 1;
+  core_released = $realtime;
   board.advance_epoch();
   wait_links();
   line.design_reset = 0;
 endtask
 
-task automatic line_reset_pulse();
+task automatic line_reset_pulse(realtime width = 40, bit on_edge = 1);
   line_rst_n = 0;
   line.in_reset = 1;
   line.design_reset = 1;
   line.framer_reset();
   board.domain_reset(0);
-  #(40);
-  @(negedge line_clk);
+  #(width);
+  if (on_edge) @(negedge line_clk);
   line_rst_n = 1;
   line.in_reset = 0;
   board.advance_epoch();
@@ -1814,4 +1826,287 @@ task automatic test_credit_edges();
   case_credit_resets();
   case_lr_after_sof();
   if (cases_failed > 0) board.error($sformatf("%0d credit cases failed", cases_failed));
+endtask
+
+// ANSWER AHEAD OF A LINE RESET
+// Forwarded frames for port 1 wait behind the pace window of a first write while a second write arrives, and the
+// line reset follows the second write's EOF by a few core cycles. The reset leaves the client transmit side alone,
+// so the answer must still lead every waiting frame and meet the answer bound.
+task automatic answer_reset_round(realtime offset, realtime width);
+  int devices[$];
+  int sizes[4];
+  client_frame first;
+  client_frame command;
+  line_frame waiting[$];
+  realtime eof;
+  realtime answer;
+  string what;
+  what = $sformatf("line reset %0.1f ns after the EOF for %0.1f ns", offset, width);
+  sizes = '{4, 12, 5, 4};
+  devices = '{600, 601};
+  present_checks(1, devices);
+  wait_credit(1);
+
+  // first write, whose remote status the far end keeps until after the reset, and the frames behind its pace window
+  first = fcsb_frame(1, 600, IU_COMMAND, 8'h01, FLAG_CC, next_ox(1), 16'h0);
+  line.far.plan(1, first.ox_id, STATUS_GOOD, 8'h00, 0, 1);
+  send(1, first);
+  while (first.sof_time == 0) #(fc_period);
+  foreach (sizes[i]) begin
+    waiting.push_back(forward_frame(1, sizes[i]));
+    line.send(waiting[i]);
+  end
+  expect_local(1, first.ox_id, STATUS_GOOD, 8'h00, {case_name, ": ", what, ", the first write"});
+  wait_line_sent(waiting[3]);
+
+  // second write and the line reset behind its EOF
+  command = fcsb_frame(1, 601, IU_COMMAND, 8'h01, FLAG_CC, next_ox(1), 16'h0);
+  line.far.plan(1, command.ox_id, STATUS_GOOD, 8'h00, 0, 1);
+  send(1, command);
+  while (command.sof_time == 0) #(0.1);
+  eof = command.sof_time + (command.body.size() + 1) * fc_period;
+  if (command.sof_time + board.hold_latency() > first.eof_time + (board.pace_window * 16 - 4) * core_period)
+    case_error($sformatf("%s: the write's SOF at %0.3f ns comes too late in the pace window of the first write", what,
+                         command.sof_time));
+  #(eof + offset - $realtime);
+  // The waiting frames are loosened only once the answer is out, since the scoreboard passes over optional frames
+  // ahead of any other. The pace window that the answer opens may end with the reset, so it is not judged either.
+  fork
+    line_reset_pulse(width, 0);
+    begin
+      for (realtime waited = 0; answers_for(1, command.ox_id) == 0 && waited < 2000; waited += fc_period) #(fc_period);
+      board.pace_from[1] = -1;
+      loosen_forwarded(1);
+    end
+  join
+  line.far.release_held();
+
+  // answer within the bound and ahead of every waiting frame
+  wait_status(1, command.ox_id);
+  if (!local_of(1, command.ox_id) || answer_of(1, command.ox_id) != {STATUS_GOOD, 8'h00}) begin
+    case_error($sformatf("%s: the write got %s status %04h, expected a local answer 0C", what,
+                         pick(local_of(1, command.ox_id), "local", "remote"), answer_of(1, command.ox_id)));
+    quiesce();
+    return;
+  end
+  answer = answer_start[65536 + command.ox_id];
+  if (answer - eof > board.answer_bound() + 0.001)
+    case_error($sformatf("%s: the answer's SOF left at EOF + %0.3f ns, over the bound of %0.3f ns", what, answer - eof,
+                         board.answer_bound()));
+  foreach (sent_start[1][i])
+    if (!sent_local[1][i] && sent_start[1][i] > first.sof_time && sent_start[1][i] < answer)
+      case_error($sformatf("%s: a forwarded frame's SOF left at EOF + %0.3f ns, ahead of the answer at EOF + %0.3f ns",
+                           what, sent_start[1][i] - eof, answer - eof));
+  board.note($sformatf("%s: answer SOF at EOF + %0.3f ns", what, answer - eof));
+
+  // The part of a frame that the reset cut can wait in the design until the next frame from the line ends it.
+  line.send(forward_frame(1, 4));
+  quiesce();
+endtask
+
+// A line reset may drop, cut or pass a frame on its way to a client, and the line receive counters may miss it.
+function automatic void loosen_forwarded(int port);
+  client_expect kept[$];
+  foreach (board.expect_client[port][i]) begin
+    client_expect cut;
+    cut = new;
+    cut.sof_code = board.expect_client[port][i].sof_code;
+    cut.body = board.expect_client[port][i].body;
+    cut.eof_type = OS_EOFA;
+    cut.partial = 1;
+    cut.optional = 1;
+    board.expect_client[port][i].optional = 1;
+    kept.push_back(cut);
+    kept.push_back(board.expect_client[port][i]);
+  end
+  board.count(COUNTER_LN_RX_FRAMES, -board.expect_client[port].size(), 0);
+  board.count(COUNTER_LN_RX_ERROR, 0, board.expect_client[port].size());
+  board.expect_client[port] = kept;
+endfunction
+
+// The offsets and widths are those of 32GFC, and twice as long at 16GFC.
+task automatic case_answer_after_line_reset();
+  realtime offsets[4];
+  realtime widths[3];
+  real scale;
+  case_begin("answer_after_line_reset");
+  offsets = '{10.6, 7.5, 9.0, 10.5};
+  widths = '{12, 2, 40};
+  scale = gfc16 ? 2.0 : 1.0;
+  configure(2'b11, 16'd8);
+  regs.write(REG_TX_CREDIT, 32'h0000_2020);
+  board.tx_credit[0] = 8'h20;
+  board.tx_credit[1] = 8'h20;
+  client0.request_link_reset();
+  client1.request_link_reset();
+  #(40 * fc_period);
+  wait_links();
+  quiesce();
+  foreach (offsets[o])
+    foreach (widths[w]) answer_reset_round(scale * offsets[o], scale * widths[w]);
+  checkpoint();
+  case_end();
+endtask
+
+// CORE RESET DURING A REGISTER ACCESS
+// The host keeps rg_req high for a few reg_clk cycles after rg_ack while core_rst_n pulses. The access must stay
+// acknowledged, with steady read data, until rg_req falls, and must not be carried out a second time after the sweep.
+int ack_rises;
+realtime ack_rise_time;
+
+always @(posedge rg_ack) begin
+  ack_rises++;
+  ack_rise_time = $realtime;
+end
+
+// one access in the register model's timing, with rg_req held for hold cycles after rg_ack
+task automatic held_access(bit write, logic [11:0] address, logic [31:0] value, int hold, string what,
+                           output logic [31:0] data, output realtime raised, output realtime acked);
+  realtime started;
+  bit wrong;
+  @(negedge reg_clk);
+  regs.rg_write = write;
+  regs.rg_addr = address;
+  regs.rg_wdata = value;
+  regs.rg_req = 1;
+  raised = $realtime;
+  acked = -1;
+  data = 'x;
+  do @(negedge reg_clk); while (rg_ack !== 1'b1 && $realtime - raised < 5000);
+  if (rg_ack !== 1'b1) begin
+    case_error($sformatf("%s: no rg_ack within 5000 ns", what));
+    regs.rg_req = 0;
+    return;
+  end
+  data = rg_rdata;
+  acked = $realtime;
+  wrong = 0;
+  for (int cycle = 1; cycle <= hold; cycle++) begin
+    @(negedge reg_clk);
+    if (wrong) continue;
+    wrong = rg_ack !== 1'b1 || (!write && rg_rdata !== data);
+    if (wrong && write)
+      case_error($sformatf("%s: rg_ack is %b %0d reg_clk cycles after it rose, with rg_req still high", what, rg_ack, cycle));
+    else if (wrong)
+      case_error($sformatf("%s: %0d reg_clk cycles after rg_ack, with rg_req still high, rg_ack is %b and rg_rdata %08h, not %08h",
+                           what, cycle, rg_ack, rg_rdata, data));
+  end
+  regs.rg_req = 0;
+  started = $realtime;
+  do @(negedge reg_clk); while (rg_ack !== 1'b0 && $realtime - started < 2000);
+  if (rg_ack !== 1'b0) case_error($sformatf("%s: rg_ack still high 2000 ns after rg_req fell", what));
+endtask
+
+// core_rst_n pulses position ns after rg_ack rises
+task automatic reset_under_ack(bit write, logic [11:0] address, logic [31:0] value, realtime position, realtime width,
+                               string what, output logic [31:0] data);
+  int rises;
+  int hold;
+  realtime raised;
+  realtime acked;
+  hold = int'($ceil((position + width) / reg_period)) + 2;
+  wait_idle();
+  #(20 * fc_period);
+  rises = ack_rises;
+  fork
+    held_access(write, address, value, hold, what, data, raised, acked);
+    begin
+      realtime started;
+      started = $realtime;
+      while (rg_ack !== 1'b1 && $realtime - started < 5000) #(0.1);
+      if (rg_ack === 1'b1) begin
+        #(position);
+        core_reset_pulse(width);
+      end
+    end
+  join
+  repeat (10) @(negedge reg_clk);
+  if (ack_rises - rises != 1) case_error($sformatf("%s: rg_ack rose %0d times for one access", what, ack_rises - rises));
+endtask
+
+task automatic read_under_reset(realtime position, realtime width);
+  logic [31:0] data;
+  string what;
+  what = $sformatf("CONFIG read, core reset %0.1f ns after rg_ack for %0.1f ns", position, width);
+  reset_under_ack(0, REG_CONFIG, 32'h0, position, width, what, data);
+  if (data !== 32'h0010_0003) case_error($sformatf("%s: read %08h, expected 00100003", what, data));
+endtask
+
+// The register map gives no reset of DEV_SEL or DEV_WORD by core_rst_n, so either the word from before the reset or
+// zero may remain. A second execution after the sweep would read the swept word, with the reset-event check.
+task automatic dev_sel_under_reset(int device, realtime position, realtime width);
+  int devices[$];
+  logic [63:0] earlier;
+  logic [63:0] later;
+  logic [31:0] value;
+  logic [31:0] ignored;
+  string what;
+  what = $sformatf("DEV_SEL write of %0d, core reset %0.1f ns after rg_ack for %0.1f ns", device, position, width);
+  devices = '{device};
+  present_checks(0, devices);
+  regs.read_device(device, earlier);
+  if (earlier[63]) case_error($sformatf("%s: device %0d still holds a check before the write", what, device));
+  reset_under_ack(1, REG_DEV_SEL, device, position, width, what, ignored);
+  regs.read(REG_DEV_SEL, value);
+  regs.read(REG_DEV_WORD_LO, later[31:0]);
+  regs.read(REG_DEV_WORD_HI, later[63:32]);
+  if (value[31]) case_error($sformatf("%s: DEV_SEL %08h still busy after the sweep", what, value));
+  if (value[9:0] != 0 && value[9:0] != device[9:0])
+    case_error($sformatf("%s: DEV_SEL reads %08h after the sweep", what, value));
+  if (later == {1'b1, SENSE_RESET, 55'h0})
+    case_error($sformatf("%s: DEV_WORD holds the swept word %016h, so the write was carried out again", what, later));
+  else if (later != 0 && later != earlier)
+    case_error($sformatf("%s: DEV_WORD reads %016h after the sweep, neither zero nor the word %016h read before it", what,
+                         later, earlier));
+endtask
+
+// An access raised while core_rst_n is low, or during the sweep after it, waits for the end of the sweep.
+task automatic access_in_reset(bit write, logic [31:0] value, bit during_low, realtime width, realtime delay);
+  int rises;
+  logic [31:0] data;
+  realtime raised;
+  realtime acked;
+  string what;
+  what = $sformatf("CONFIG %s raised %s a core reset of %0.1f ns", pick(write, "write", "read"),
+                   pick(during_low, "during", "in the sweep after"), width);
+  wait_idle();
+  #(20 * fc_period);
+  @(negedge reg_clk);
+  #(1);
+  rises = ack_rises;
+  fork
+    core_reset_pulse(width);
+    begin
+      if (during_low) #(0.5);
+      else #(width + delay);
+      held_access(write, REG_CONFIG, value, 0, what, data, raised, acked);
+    end
+  join
+  repeat (10) @(negedge reg_clk);
+  if (during_low ? raised > core_released : raised > core_released + 256 * core_period)
+    case_error($sformatf("%s: rg_req rose %0.3f ns after core_rst_n, too late for the case", what, raised - core_released));
+  if (acked >= 0 && ack_rise_time < core_released + 256 * core_period)
+    case_error($sformatf("%s: rg_ack rose %0.3f ns after core_rst_n, inside the 256-cycle sweep", what,
+                         ack_rise_time - core_released));
+  if (ack_rises - rises != 1) case_error($sformatf("%s: rg_ack rose %0d times for one access", what, ack_rises - rises));
+  if (!write && data !== value) case_error($sformatf("%s: read %08h, expected %08h", what, data, value));
+endtask
+
+task automatic case_core_reset_access();
+  realtime positions[3];
+  realtime widths[3];
+  case_begin("core_reset_access");
+  positions = '{2.0, 13.0, 27.0};
+  widths = '{5.0, 17.0, 40.0};
+  configure(2'b11, 16'h0010);
+  foreach (positions[i]) read_under_reset(positions[i], widths[i]);
+  read_under_reset(6.0, 40.0);
+  foreach (positions[i]) dev_sel_under_reset(850 + i, positions[i], widths[2 - i]);
+  access_in_reset(0, 32'h0010_0003, 1, 25.0, 0);
+  access_in_reset(0, 32'h0010_0003, 0, 5.0, 100.0);
+  access_in_reset(1, 32'h0011_0003, 0, 12.0, 30.0);
+  regs.expect_read(REG_CONFIG, 32'h0011_0003, " after the write in the sweep");
+  configure(2'b11, 16'h0010);
+  checkpoint();
+  case_end();
 endtask

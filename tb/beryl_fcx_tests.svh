@@ -1024,6 +1024,10 @@ task automatic test_resets();
     board.error($sformatf("epoch %0d after all four resets together, %0d after power-up", value[19:16], power_up_epoch));
   board.set_epoch(value[19:16]);
   run_chain(1, 705, 2, 2);
+  checkpoint();
+
+  // a line reset just behind an emulated write
+  case_answer_after_line_reset();
 endtask
 
 // REGISTER PORT
@@ -1205,6 +1209,9 @@ task automatic test_registers();
   line.send(forward_frame(0, 20));
   line.send(forward_frame(1, 20));
   checkpoint();
+
+  // a core reset while an access is acknowledged, or before it is taken
+  case_core_reset_access();
 endtask
 
 // SCAN CAPTURE
