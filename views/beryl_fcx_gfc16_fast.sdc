@@ -66,26 +66,26 @@ set_propagated_clock [all_clocks]
 set client_budget [expr {0.45 * $fc_period}]
 set client_inputs [get_ports {cl0_rx_* cl1_rx_*}]
 set client_outputs [get_ports {cl0_tx_* cl1_tx_*}]
-set_input_delay -clock fc_clk -reference_pin [get_pins {u_client_rx0.storage[6][49]$_DFFE_PP_/CLK}] -max $client_budget $client_inputs
-set_input_delay -clock fc_clk -reference_pin [get_pins {u_client_rx0.storage[6][49]$_DFFE_PP_/CLK}] -min 0 $client_inputs
-set_output_delay -clock fc_clk -reference_pin [get_pins {u_client_rx0.storage[6][49]$_DFFE_PP_/CLK}] -max $client_budget $client_outputs
-set_output_delay -clock fc_clk -reference_pin [get_pins {u_client_rx0.storage[6][49]$_DFFE_PP_/CLK}] -min 0 $client_outputs
+set_input_delay -clock fc_clk -reference_pin [get_pins {u_client_rx1.word_data[55]$_DFF_P_/CLK}] -max $client_budget $client_inputs
+set_input_delay -clock fc_clk -reference_pin [get_pins {u_client_rx1.word_data[55]$_DFF_P_/CLK}] -min 0 $client_inputs
+set_output_delay -clock fc_clk -reference_pin [get_pins {u_client_rx1.word_data[55]$_DFF_P_/CLK}] -max $client_budget $client_outputs
+set_output_delay -clock fc_clk -reference_pin [get_pins {u_client_rx1.word_data[55]$_DFF_P_/CLK}] -min 0 $client_outputs
 
 # LINE PORT
 set line_inputs [get_ports -filter {direction == input} ln_*]
 set line_outputs [get_ports -filter {direction == output} ln_*]
-set_input_delay -clock line_clk -reference_pin [get_pins {u_line_rx.storage0[12][66]$_DFFE_PP_/CLK}] -max 800 $line_inputs
-set_input_delay -clock line_clk -reference_pin [get_pins {u_line_rx.storage0[12][66]$_DFFE_PP_/CLK}] -min 0 $line_inputs
-set_output_delay -clock line_clk -reference_pin [get_pins {u_line_rx.storage0[12][66]$_DFFE_PP_/CLK}] -max 800 $line_outputs
-set_output_delay -clock line_clk -reference_pin [get_pins {u_line_rx.storage0[12][66]$_DFFE_PP_/CLK}] -min 0 $line_outputs
+set_input_delay -clock line_clk -reference_pin [get_pins {u_line_rx.storage0[11][17]$_DFFE_PP_/CLK}] -max 800 $line_inputs
+set_input_delay -clock line_clk -reference_pin [get_pins {u_line_rx.storage0[11][17]$_DFFE_PP_/CLK}] -min 0 $line_inputs
+set_output_delay -clock line_clk -reference_pin [get_pins {u_line_rx.storage0[11][17]$_DFFE_PP_/CLK}] -max 800 $line_outputs
+set_output_delay -clock line_clk -reference_pin [get_pins {u_line_rx.storage0[11][17]$_DFFE_PP_/CLK}] -min 0 $line_outputs
 
 # REGISTER PORT
 set register_inputs [read_inputs [get_ports -filter {direction == input} rg_*]]
 set register_outputs [get_ports -filter {direction == output} rg_*]
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.rg_rdata[10]$_DFFE_PP_/CLK}] -max 5000 $register_inputs
-set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.rg_rdata[10]$_DFFE_PP_/CLK}] -min 0 $register_inputs
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.rg_rdata[10]$_DFFE_PP_/CLK}] -max 5000 $register_outputs
-set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.rg_rdata[10]$_DFFE_PP_/CLK}] -min 0 $register_outputs
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.held_wdata[18]$_DFFE_PP_/CLK}] -max 5000 $register_inputs
+set_input_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.held_wdata[18]$_DFFE_PP_/CLK}] -min 0 $register_inputs
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.held_wdata[18]$_DFFE_PP_/CLK}] -max 5000 $register_outputs
+set_output_delay -clock reg_clk -reference_pin [get_pins {u_reg_port.held_wdata[18]$_DFFE_PP_/CLK}] -min 0 $register_outputs
 
 # SCAN PORTS
 # In the functional modes the tester parks scan_in and ignores scan_out, so the ports get no outside budget.

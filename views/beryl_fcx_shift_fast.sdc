@@ -61,10 +61,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set timed_inputs [read_inputs [get_ports -filter {direction == input} {cl0_* cl1_* ln_* rg_* scan_in*}]]
 set timed_outputs [all_outputs]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_reg_port.rg_rdata[18]$_DFFE_PP_/CLK}] -max 4000 $timed_inputs
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_reg_port.rg_rdata[18]$_DFFE_PP_/CLK}] -min 0 $timed_inputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_reg_port.rg_rdata[18]$_DFFE_PP_/CLK}] -max 4000 $timed_outputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_reg_port.rg_rdata[18]$_DFFE_PP_/CLK}] -min 0 $timed_outputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_reg_port.held_wdata[6]$_DFFE_PP_/CLK}] -max 4000 $timed_inputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_reg_port.held_wdata[6]$_DFFE_PP_/CLK}] -min 0 $timed_inputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_reg_port.held_wdata[6]$_DFFE_PP_/CLK}] -max 4000 $timed_outputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_reg_port.held_wdata[6]$_DFFE_PP_/CLK}] -min 0 $timed_outputs
 
 # ASYNCHRONOUS INPUTS
 set asynchronous_inputs [get_ports {ck_sel core_rst_n fc_rst_n line_rst_n reg_rst_n}]

@@ -61,10 +61,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set timed_inputs [read_inputs [get_ports -filter {direction == input} {cl0_* cl1_* ln_* rg_* scan_in*}]]
 set timed_outputs [all_outputs]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_line_rx.u_pointers0.read_binary[0]$_DFF_P_/CLK}] -max 4000 $timed_inputs
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_line_rx.u_pointers0.read_binary[0]$_DFF_P_/CLK}] -min 0 $timed_inputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_line_rx.u_pointers0.read_binary[0]$_DFF_P_/CLK}] -max 4000 $timed_outputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_line_rx.u_pointers0.read_binary[0]$_DFF_P_/CLK}] -min 0 $timed_outputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_client_tx1.forward_storage[13][6]$_DFFE_PP_/CLK}] -max 4000 $timed_inputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_client_tx1.forward_storage[13][6]$_DFFE_PP_/CLK}] -min 0 $timed_inputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_client_tx1.forward_storage[13][6]$_DFFE_PP_/CLK}] -max 4000 $timed_outputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_client_tx1.forward_storage[13][6]$_DFFE_PP_/CLK}] -min 0 $timed_outputs
 
 # ASYNCHRONOUS INPUTS
 set asynchronous_inputs [get_ports {ck_sel core_rst_n fc_rst_n line_rst_n reg_rst_n}]
