@@ -22,7 +22,7 @@ LAYOUT_ENV = BUILD=$(BUILD) SDC=$(MAIN_SDC)
 .SECONDARY:
 
 .PHONY: synth floorplan power scan place timing picture early check-floorplan check-floorplan-selftest \
-	check-flow-selftest equivalence equivalence-selftest ci-flow clean FORCE \
+	check-flow-selftest equivalence equivalence-selftest ci-flow clean FORCE layout-picture \
 	cts route eco final gds handoff signoff layout-checks layout-checks-selftest routed-timing \
 	clock-report clock-report-selftest clock-path clock-picture drc-coverage drc-coverage-selftest scan-map scan-map-selftest ir-check ir-check-selftest
 
@@ -395,6 +395,12 @@ signoff: handoff
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	DEF=$(BUILD)/placed.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# the README's picture of the final layout
+layout-picture: runs/release_2_1.png
+
+runs/release_2_1.png: $(BUILD)/final.odb flow/picture.tcl
+	DEF=$(BUILD)/final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 # EQUIVALENCE
 # The placed netlist, with scan flops, open chains and inferred clock gates, is proved against the RTL. A
