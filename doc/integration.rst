@@ -158,24 +158,25 @@ Beryl-FCX interface specification, section Resets. The logic uses
 synchronous resets, so the core clock named by ck_sel and each port clock
 must run while its reset is asserted and while it is released.
 
-core_rst_n also holds the crossings of the fc, line and reg domains. A port
-domain leaves reset two edges of its own clock after the core side of its
-crossings, so the chip need not order the release of core_rst_n against the
-port resets. The later release governs. At power-on all four resets are
-asserted together (which also clears the epoch), with ck_sel naming a running
-PLL.
+core_rst_n also holds the crossings of the fc and line domains. A port domain
+leaves reset two edges of its own clock after the core side of its crossings,
+so the chip need not order the release of core_rst_n against the port resets.
+The later release governs. The register handshake is reset by reg_rst_n only,
+so a core reset does not end an access (Beryl-FCX interface specification,
+section Resets). At power-on all four resets are asserted together (which also
+clears the epoch), with ck_sel naming a running PLL.
 
-After a core reset the block sweeps the 1,024 device words in 256 core
-cycles. Until the sweep ends it takes no traffic. ln_tx_valid and
-ln_rx_ready stay low, the client ports send IDLE, and register accesses wait
-and complete after it. Each client port then runs a link reset, and frames
-received before the link is up are dropped and counted. A line or fc_clk
-reset also sweeps for 256 core cycles, shown in STATUS bit 0. At most 15
-core, line or fc_clk resets may be issued within the longest status round
-trip.
+After a core reset the block sweeps the 1,024 device words in 256 core cycles.
+Until the sweep ends the block takes no client traffic. ln_tx_valid stays low,
+the client ports send IDLE, and register accesses wait and complete after it.
+The line receive side takes frames again once the reset ends. Each client port
+then runs a link reset, and frames received before the link is up are dropped
+and counted. A line or fc_clk reset also sweeps for 256 core cycles, shown in
+STATUS bit 0. At most 15 core, line or fc_clk resets may be issued within the
+longest status round trip.
 
-TX_CREDIT is loaded at link up and must be written only while the port's
-link is down (Beryl-FCX interface specification, section Register map).
+TX_CREDIT is loaded when a port's link comes up (Beryl-FCX interface
+specification, section Register map).
 
 Rules for ck_sel and the PLLs:
 
@@ -206,6 +207,12 @@ both must be held low. scan_en high with scan_mode low would run scan_clk
 into the core root beside ck_a or ck_b. Shift runs at 100 MHz on scan_clk.
 Only shift is signed off, and capture (scan_mode 1, scan_en 0) has no
 constraint set of its own.
+
+While scan_mode is 0, scan_clk must be low or running. The scan leg of the
+core mux is a latch clock gate on scan_clk. If scan_clk is held high from
+power-up, the latch keeps its power-up value, and a set latch holds the core
+clock high, so no reset can start it. The rule that a stopped PLL holds its
+output low covers the ck_a and ck_b legs in the same way.
 
 There are 16 chains, chain n from scan_in[n] to scan_out[n] on the south
 edge. Each chain keeps to the flops of one root, so the chains hold no

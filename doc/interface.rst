@@ -52,9 +52,10 @@ clN_tx_ctrl    out    [7:0] control flags of that word
 Line port
 ~~~~~~~~~
 
-The line port moves 128-bit beats on line_clk with a valid/ready handshake
-in each direction. A beat is transferred on a rising edge of line_clk where
-valid and ready are both high.
+The line port moves 128-bit beats on line_clk, with a valid and a ready in
+each direction. A transmit beat is transferred on a rising edge of line_clk
+where ln_tx_valid and ln_tx_ready are both high. The receive side is given
+under Line receive.
 
 =============  =====  ==============================================================
 Port           Dir    Function
@@ -100,8 +101,9 @@ scan_mode      in     1 in scan: every clock root is driven from scan_clk
 scan_out       out    [15:0] chain outputs
 =============  =====  ==============================================================
 
-In functional operation scan_mode and scan_en are held low. The chains are
-stitched after placement, so the RTL drives scan_out low.
+In functional operation scan_mode and scan_en are held low. While scan_mode
+is 0, scan_clk must be low or running. The chains are stitched after
+placement, so the RTL drives scan_out low.
 
 Client word coding
 ------------------
@@ -125,14 +127,15 @@ Type     Name            Meaning
 
 The other bits of an ordered set are zero when the block sends it and are
 ignored on receive. Ordered-set types 8'h08 to 8'hFF are ignored between
-frames and end a frame as truncated.
+frames and end a frame as truncated. Data words, EOFs and code violations
+between frames are ignored and not counted.
 
 Frame format
 ~~~~~~~~~~~~
 
 A frame is an SOF word, the body, and an EOF word. The body holds 4 to 268
-data words. Its last word is the CRC word, ``{32'h0, crc}``. The other words
-are the FC-2 header and the payload:
+data words. Its last word is the CRC word, with the CRC in bits [31:0]. The
+other words are the FC-2 header and the payload:
 
 ====  ==================================================================
 Word  Contents
@@ -146,8 +149,8 @@ w4    FC-SB IU word, when TYPE is 8'h1B
 
 The CRC is CRC-32 with the generator 32'h04C11DB7, a start value of all
 ones and a final inversion, computed over the body words w0 to w(n-2), each
-taken from bit 63 down to bit 0. The upper half of the CRC word is sent as
-zero and ignored on receive.
+taken from bit 63 down to bit 0. The upper half of a received CRC word is
+ignored and forwarded unchanged. The block's own frames send it as zero.
 
 An FC-SB frame (TYPE 8'h1B) has at least six body words. The block reads
 these fields of w3 and w4 and carries every other bit unchanged:
@@ -243,13 +246,14 @@ Client transmit and credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each client's transmit credit is counted by the block. It starts, after each
-link reset, at the value of the port's field in TX_CREDIT, falls by one
-for every frame the block starts on that port, and rises by one for every
-R_RDY received from the client. The block starts a frame only when the count
-is at least one. While the port's pacing hold is on (see Pacing) no
-forwarded frame starts, so the credit stays free for the local answer, and a
-command is answered locally only when the count is at least one at its
-decision.
+link reset, at the value of the port's field in TX_CREDIT, falls by one for
+every frame the block starts on that port, and rises by one for every R_RDY
+received from the client. The client must return no more R_RDYs than the
+frames it has received since its link came up (the count is eight bits). The
+block starts a frame only when the count is at least one. While the port's
+pacing hold is on (see Pacing) no forwarded frame starts, so the credit stays
+free for the local answer, and a command is answered locally only when the
+count is at least one at its decision.
 
 Between frames the block sends IDLE words, with R_RDY inserted as credit is
 earned. A local answer starts ahead of an R_RDY, and an R_RDY ahead of a
@@ -263,13 +267,18 @@ After a core or fc_clk domain reset, once the state sweep has finished, each
 client port starts a link reset. It sends LR until it receives LRR, then
 sends IDLE. When the first IDLE or R_RDY arrives from the client after that,
 the link is up: the transmit credit is loaded from TX_CREDIT and the client
-holds one receive credit. Frames received before the link is up are
-dropped and counted in RX_DROPPED, without returning credit. A client that
-sends LR is answered, once the port has ended any frame it is sending, with
-IDLE until the port's queue has room for one more maximum frame and for at
-least 16 fc_clk cycles, and then with LRR until the client sends IDLE. The
-transmit credit is then loaded from TX_CREDIT and the client holds one
-receive credit. Frames queued on that port stay queued.
+holds one receive credit. That IDLE or R_RDY adds no transmit credit. Frames
+received before the link is up are dropped and counted in RX_DROPPED,
+without returning credit.
+
+A client that sends LR is answered, once the port has ended any frame it is
+sending, with IDLE until the port's queue has room for one more maximum
+frame and for at least 16 fc_clk cycles, and then with LRR. An LR received
+while the port sends LR is answered the same way. The link comes up on the
+first IDLE sampled after the port's LRR, whatever the client sent before it.
+The transmit credit is then loaded from TX_CREDIT and the client holds one
+receive credit. Frames queued on that port stay queued. An LRR received while
+the link is up is ignored.
 
 The answer is timed from the rising edge of fc_clk that samples the first
 LR, or from the edge that launches the EOF of the frame that the port is
@@ -277,8 +286,8 @@ still sending. No SOF or R_RDY leaves after the edge that samples the LR.
 When the queue has room by the end of the 16 cycles, the first LRR is
 launched on the 18th edge after that edge, behind 17 IDLE words, at either
 rate. Otherwise it follows once the line has drained the queue. The link is
-up from the edge after the one that samples the client's first IDLE, so an
-SOF sampled on that edge takes the client's new credit.
+up from the edge after the one that samples that IDLE, so an SOF sampled on
+that edge takes the client's new credit.
 
 A frame that the LR cuts is counted in RX_TRUNCATED, or in RX_OVERRUN when it
 was sent without credit. This holds for an SOF with the LR right behind it.
@@ -311,6 +320,10 @@ Bits        Field
 [39:32]     SOF code of the frame
 [31:0]      zero
 ==========  ===========================================================
+
+Fields that do not apply to a kind are zero. The epoch and tag are zero
+unless the kind is 4'h1 or 4'h8, and the sense byte is zero unless the kind
+is 4'h2 or 4'h3.
 
 End word: ``[63:56]`` is the EOF type (8'h02, 8'h03 or 8'h04), ``[15:0]`` is
 the number of body words, and the other bits are zero.
@@ -349,9 +362,10 @@ taken.
 Line receive
 ~~~~~~~~~~~~
 
-``ln_rx_ready[p]`` is driven from the fill of port p's own receive FIFO. It is
-registered, and the framer may send up to four further beats for port p after
-it sees ``ln_rx_ready[p]`` low, so the FIFO keeps room for them. The framer
+Every rising edge of line_clk with ``ln_rx_valid`` high transfers a beat.
+``ln_rx_ready[p]`` is registered and driven from the fill of port p's own
+receive FIFO. After the framer sees ``ln_rx_ready[p]`` low it sends at most
+four more beats for port p, and the FIFO keeps room for them. The framer
 keeps the beats of a frame coming while the port's ready is high. A frame for
 a port held back by its client (no credit) never stops the other port.
 
@@ -359,8 +373,12 @@ A line frame of kind 4'h0 is sent to client port ``ln_rx_port`` with the SOF
 code from its wrap word and the EOF type from its end word. If the line
 frame ends early (a new ``ln_rx_sop`` before ``ln_rx_eop``) or its end word
 carries EOFa, the client frame ends with EOFa and is counted. A line frame
-of kind 4'h8 goes to the reconciler and never to a client. Other kinds are
-dropped and counted in LN_RX_ERROR.
+of kind 4'h8 goes to the reconciler and never to a client. It leaves its
+port's receive FIFO in order, behind the frames ahead of it, so a client that
+holds back R_RDY also holds back its port's statuses and the release of their
+exchange entries. A kind-4'h8 frame that ends early, ends with EOFa or has
+fewer than five body words is dropped and counted in LN_RX_ERROR, and so is
+a frame of any other kind.
 
 The forwarded FIFO of each port starts a frame on the client only when it
 holds the frame's EOF or at least 14 words, so a frame is never starved
@@ -394,6 +412,7 @@ After a core reset every device word is ``held = 1``, ``held_sense = 8'h80``
 (reset event) and zero elsewhere. After a line or fc_clk reset every device
 word is ``held = 1``, ``held_sense = 8'h40`` (status lost) and zero elsewhere,
 because a check that was being presented may have been lost with its frame.
+Which of the two a word holds after overlapping resets is given under Epoch.
 A word can be read through DEV_SEL.
 
 Updates
@@ -429,11 +448,12 @@ A command's emulation qualifies when all of these hold:
 - a local answer is possible.
 
 A local answer is possible when the port's transmit side has no frame in
-progress and keeps a credit back for the answer, as seen when the command's
-update is made, a few core cycles after its verdict. The transmit state is sampled through a synchronizer, so a command
-whose SOF arrives within 24 core cycles after a forwarded frame's EOF left
-that port may be answered either way. Outside that window the outcome is
-fixed by the table above.
+progress (a local answer on the wire or waiting counts) and keeps a credit
+back for the answer, as seen when the command's update is made, a few core
+cycles after its verdict. The transmit state is sampled through a
+synchronizer, so a command whose SOF arrives within 24 core cycles after a
+forwarded frame's EOF left that port may be answered either way. Outside that
+window the outcome is fixed by the table above.
 
 Pacing
 ~~~~~~
@@ -445,6 +465,14 @@ for 15 core cycles after any local answer. While it is on, the port starts no
 new forwarded frame. A chained host sends its next command within that window,
 so the chain stays emulated under transmit load. Forwarded frames resume
 when the window ends, and a frame already on the wire is never cut.
+
+Each local good status restarts the window with the pace_window of that
+moment. A core, line or fc_clk reset ends the pace_window part of the hold on
+both ports. A command that has entered the chain pipeline when a line reset
+or the sweep after it starts is still decided and answered. Its hold, until
+the decision and for the 15 cycles behind the answer, is kept through the
+reset and the sweep, so the answer still leaves within the response bound
+and ahead of every forwarded frame.
 
 Local answer
 ~~~~~~~~~~~~
@@ -467,7 +495,8 @@ EOF   EOFt
 
 Response latency: a local answer's SOF leaves the port no more than 16 core
 cycles plus 8 fc_clk cycles after the command's EOF word is at the client
-receive port, in both modes.
+receive port, in both modes. A client LR that arrives between the command's
+EOF and its answer delays the answer until the link is up again.
 
 Remote status and the exchange table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,10 +518,18 @@ Epoch
 ~~~~~
 
 The epoch is four bits. It is cleared only when all four resets are asserted
-together, and rises by one at the end of every core, line or fc_clk domain
-reset. A status from before such a reset carries an older epoch and is
-absorbed as stale. The epoch repeats after 16 resets, so the host must not
-issue 16 such resets within the longest status round trip.
+together, and rises by one at the end of a core, line or fc_clk domain reset,
+except as given below for resets that overlap. A status from before such a
+reset carries an older epoch and is absorbed as stale. The epoch repeats after
+16 resets, so the host must not issue 16 such resets within the longest status
+round trip.
+
+A line or fc_clk reset that overlaps a core reset adds nothing if it ends
+before the core reset or within a few core cycles after it. One that ends
+later adds one to the epoch and sweeps the device words again with 8'h40.
+Line and fc_clk resets that overlap each other each count. After power-on
+the epoch is therefore 1 to 3, and the held sense of every device word is
+8'h80 or 8'h40.
 
 Resets
 ------
@@ -519,28 +556,34 @@ line        The line FIFOs are flushed, every frame in the queues is dropped
 fc_clk      The client FIFOs are flushed, partial frames are dropped and
             counted, both queues are dropped, the exchange table is cleared and
             the device words are swept with a held status-lost unit check,
-            the epoch advances, and
-            after release each client port runs a link reset. Words already
-            in the line transmit FIFO still leave, so a frame there ends on
-            the line whole or with ``ln_tx_abort``. A client frame that starts
-            and ends while fc_rst_n is asserted is not seen and not counted.
+            and the epoch advances. The client ports send IDLE while fc_rst_n
+            is asserted, and after release each client port runs a link
+            reset. Words already in the line transmit FIFO still leave, so a
+            frame there ends on the line whole or with ``ln_tx_abort``. A
+            client frame that starts and ends while fc_rst_n is asserted is
+            not seen and not counted.
 reg         The register port gives no ``rg_ack`` and configuration returns to
             its reset values. Traffic continues with the new configuration.
 ==========  ==================================================================
 
 A register access in the first reg_clk cycle after reg_rst_n is released is
-taken normally. Accesses during a core reset or sweep wait and complete
-after it. A client frame whose SOF arrives in the first fc_clk cycle after
-the link is up is received normally.
+taken normally. The register handshake is reset by reg_rst_n only, so a core
+reset does not end an access. An access whose ``rg_ack`` is high keeps
+``rg_ack`` high and ``rg_rdata`` steady until the host lowers ``rg_req``, and
+takes effect once. An access not yet acknowledged, or started during a core
+reset or its sweep, waits and completes after the sweep. A client frame whose
+SOF arrives in the first fc_clk cycle after the link is up is received
+normally.
 
 Register map
 ------------
 
 Registers are 32 bits at word-aligned byte addresses. A write to a read-only
 register or an unused address is ignored, and a read of an unused address
-returns zero. Access handshake: the host raises ``rg_req`` with ``rg_write``,
-``rg_addr`` and ``rg_wdata`` stable, the block raises ``rg_ack`` when the
-access is done (with ``rg_rdata`` valid for a read), the host lowers
+returns zero. Reserved and unlisted bits read as zero and ignore writes, and
+COUNTER_CLEAR reads as zero. Access handshake: the host raises ``rg_req`` with
+``rg_write``, ``rg_addr`` and ``rg_wdata`` stable, the block raises ``rg_ack``
+when the access is done (with ``rg_rdata`` valid for a read), the host lowers
 ``rg_req``, and the block lowers ``rg_ack``.
 
 =======  ==============  ====  ==============  ============================================
@@ -570,9 +613,12 @@ A DEV_SEL read started during a state sweep stays busy until the sweep has
 ended, up to 256 core cycles after a line or fc_clk reset, and then returns
 the swept word.
 
-CONFIG and TX_CREDIT are reset by reg_rst_n only. TX_CREDIT crosses to
-fc_clk without a handshake, so it must be written only while the port's link
-is down. A write during a link reset may load a mix of the old and new value.
+CONFIG and TX_CREDIT are reset by reg_rst_n only. DEV_SEL, DEV_WORD_LO and
+DEV_WORD_HI are cleared by a core reset, which ends a DEV_SEL read under way.
+TX_CREDIT crosses to fc_clk without a handshake, and each port reads its
+field only at the edge where its link comes up. A write acknowledged before
+the port's link comes up is loaded whole. One still under way at that edge
+may load a mix of the old and new value.
 
 Counters are 32 bits, count up and wrap. The receive counters count frames
 that were not dropped, and RX_DROPPED counts the frames that a reset, a
@@ -595,7 +641,8 @@ N     Name               Counts
 9     STALE_STATUS       kind-4'h8 frames absorbed as stale
 10    LN_TX_FRAMES       line frames sent
 11    LN_RX_FRAMES       line frames received
-12    LN_RX_ERROR        line frames ended early, aborted or of unknown kind
+12    LN_RX_ERROR        line frames ended early, aborted or of unknown kind, and
+                         kind-4'h8 frames with fewer than five body words
 13    TX_FRAMES_0        frames sent on client port 0
 14    TX_FRAMES_1        frames sent on client port 1
 15    RX_OVERRUN         frames received without credit
