@@ -7,9 +7,9 @@ clock ports and is signed off in three modes: gfc32 (core on ck_a), gfc16
 (core on ck_b) and shift (every root on scan_clk). Integration receives an
 abstract, a netlist, a Liberty view for each mode and corner, the constraints
 of each mode, the GDS and the parasitics of each corner. The release layout
-is that of release 1.0 (run ``release_1_0``), the layout of ``final_signoff``
-rebuilt with the same DEF and netlist, and every figure below is from those
-runs unless another is named.
+is that of release 2.1, built from the RTL by ``make signoff`` (run
+``release_2_1``), and every figure below is from that run unless another is
+named.
 
 Clocks
 ------
@@ -34,28 +34,28 @@ leg of the mux, and fc, line and reg through a mux at each root.
 
 Insertion is the late rising arrival from the clock port to the latest flop
 or SRAM clock pin of the domain. Skew is the latest arrival less the
-earliest. The figures come from ``make clock-report`` on the final layout of
-``release_1_0``, equal to those of ``final_signoff``. Each cell gives insertion and skew in ps. In shift both
-are counted from scan_clk.
+earliest. The figures come from ``make clock-report`` on the final layout.
+Each cell gives insertion and skew in ps. In shift both are counted from
+scan_clk.
 
 ======  =======  ==============  ==============  ==============
 Domain  Corner   gfc32           gfc16           shift
 ======  =======  ==============  ==============  ==============
-core    slow     342.4, 34.9     342.3, 34.9     324.8, 34.9
-core    typical  258.4, 26.7     258.3, 26.7     245.1, 26.7
-core    fast     214.7, 24.6     214.7, 24.6     203.9, 24.6
-fc      slow     184.8, 9.3      184.8, 9.3      318.0, 9.3
-fc      typical  140.3, 8.6      140.3, 8.6      240.9, 8.6
-fc      fast     116.5, 8.7      116.5, 8.7      199.2, 8.7
-line    slow     213.2, 10.6     213.2, 10.6     321.0, 10.6
-line    typical  159.7, 7.7      159.7, 7.7      240.6, 7.7
-line    fast     131.2, 6.8      131.2, 6.8      197.4, 6.8
-reg     slow     135.6, 1.7      135.6, 1.7      311.7, 1.6
-reg     typical  102.1, 2.0      102.1, 2.0      236.4, 2.0
-reg     fast     83.7, 2.3       83.7, 2.3       194.9, 2.3
+core    slow     339.5, 42.4     342.7, 42.4     334.3, 42.4
+core    typical  265.5, 32.4     267.8, 32.4     260.0, 32.4
+core    fast     231.6, 30.5     233.7, 30.5     226.5, 30.5
+fc      slow     159.8, 11.3     159.8, 11.3     290.5, 11.3
+fc      typical  120.6, 10.3     120.6, 10.3     218.7, 10.3
+fc      fast     99.9, 10.8      99.9, 10.8      180.3, 10.8
+line    slow     187.6, 9.7      187.6, 9.7      283.0, 9.7
+line    typical  140.3, 9.3      140.3, 9.3      214.1, 9.3
+line    fast     115.3, 9.7      115.3, 9.7      177.2, 9.7
+reg     slow     87.0, 5.2       87.0, 5.2       313.4, 5.2
+reg     typical  65.4, 4.0       65.4, 4.0       233.2, 4.0
+reg     fast     53.7, 3.4       53.7, 3.4       189.2, 3.4
 ======  =======  ==============  ==============  ==============
 
-The domains hold 14,458 (core), 2,902 (fc), 4,489 (line) and 81 (reg) clock
+The domains hold 14,474 (core), 2,916 (fc), 4,493 (line) and 83 (reg) clock
 pins, and no pin is untimed. The limits are 350 ps of insertion and 80 ps of
 skew. In gfc32 the core figure is from ck_a and in gfc16 from ck_b.
 
@@ -134,14 +134,14 @@ drop analysis assumed all of them ideal.
 The block was held to 2% static drop per rail at 0.7 V, with 3 mW counted for
 each SRAM. The sign-off configuration names no supply source, so the
 analysis fed each net over its own nine M9 pin shapes as ideal supplies. In
-the gfc32 workload at the typical corner (63.6 mW, of which 48.0 mW in the
+the gfc32 workload at the typical corner (61.8 mW, of which 48.0 mW in the
 SRAMs) it gave:
 
 ======  ==========  =======
 Rail    Drop        Percent
 ======  ==========  =======
-VDD     10.2 mV     1.46%
-VSS     7.58 mV     1.08%
+VDD     12.2 mV     1.74%
+VSS     8.67 mV     1.24%
 ======  ==========  =======
 
 These drops are estimates, because the SRAM power comes from its
@@ -223,23 +223,23 @@ with an odd number of flops gives its bits out inverted. The chain map from
 =====  ====  =====  ==========  =====  ====  =====  ==========
 Chain  Root  Flops  scan_out    Chain  Root  Flops  scan_out
 =====  ====  =====  ==========  =====  ====  =====  ==========
-0      fc    1,450  as in       8      core  1,442  as in
-1      core  1,442  as in       9      core  1,443  inverted
-2      fc    1,450  as in       10     core  1,443  inverted
-3      reg   79     inverted    11     core  1,443  inverted
-4      core  1,443  inverted    12     line  1,495  inverted
-5      core  1,443  inverted    13     line  1,496  as in
-6      core  1,443  inverted    14     core  1,443  inverted
-7      core  1,443  inverted    15     line  1,496  as in
+0      fc    1,457  inverted    8      core  1,444  as in
+1      core  1,444  as in       9      core  1,444  as in
+2      fc    1,457  inverted    10     core  1,445  inverted
+3      reg   81     inverted    11     core  1,444  as in
+4      core  1,444  as in       12     line  1,497  inverted
+5      core  1,445  inverted    13     line  1,497  inverted
+6      core  1,444  as in       14     core  1,445  inverted
+7      core  1,445  inverted    15     line  1,497  inverted
 =====  ====  =====  ==========  =====  ====  =====  ==========
 
-The chains hold 21,894 flops. The longest has 1,496, so a full load takes
-1,496 shifts (about 15 us at 100 MHz). The shift simulation of the final netlist
-passed every chain:
+The chains hold 21,930 flops. The longest has 1,497, so a full load takes
+1,497 shifts (about 15 us at 100 MHz). The shift simulation of the final
+netlist passed every chain:
 
 ::
 
-   SCAN SHIFT PASS: 16 chains, 21894 flops, 1512 bits a chain over 3008 shifts
+   SCAN SHIFT PASS: 16 chains, 21930 flops, 1513 bits a chain over 3010 shifts
 
 Keep-out and estimates
 ----------------------
@@ -261,11 +261,10 @@ estimates:
 Views
 -----
 
-Release 2.0.1 is the current release. It keeps the layout of 2.0 and adds
-a constraint file for each mode and corner. Its views are in views/, where
+Release 2.1 is the current release. Its views are in views/, where
 ``make handoff`` and ``make views`` rebuild them from the RTL. The ports,
 pins and outline are those of 1.0, so the abstract differs from the earlier
-ones only inside the block. The views of 1.0 to 1.2.1 stay at their tags.
+ones only inside the block. The views of 1.0 to 2.0.1 stay at their tags.
 The netlist, the GDS and the SPEF are not committed. ``make signoff``
 rebuilds everything from the RTL and runs the whole sign-off, which proves
 the committed views equal to a fresh build. MODE is gfc32, gfc16 or shift,
@@ -305,9 +304,7 @@ the hand-off SDC of that mode and corner alone. It fails on a warning in the
 second, or on a difference of more than 1 ps in the worst setup or hold
 slack of all paths, from the inputs, to the outputs, or from and to the
 ports of each interface (client, line, register, scan). On the release
-layout both agree to 0.00 ps in every row. Up to release 2.0 one file per
-mode served all three corners, and shift hold at the fast corner differed
-by 3.54 ps.
+layout both agree to 0.00 ps in every row.
 
 The kit's clock gates carry the open gate's condition on their fall arc
 from CLK to GCLK, and with it OpenSTA

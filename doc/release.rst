@@ -285,7 +285,7 @@ SDC.
 Release 2.0.1
 -------------
 
-Release 2.0.1 is the current release. It keeps the RTL, floorplan, tree
+Release 2.0.1 keeps the RTL, floorplan, tree
 and routing of 2.0, so its GDS is 2.0's, and changes the hand-off and the
 records.
 
@@ -323,6 +323,51 @@ applicable) in 85 min. CI passed on 92d0848 in 913 s.
 
 Open in 2.0.1: the core clock phase miss (464.7 ps by the timer, 463.2 ps
 in simulation, slow corner, against 470.6 ps), the ck_sel rules C2 and C3
+that integration keeps and the RTL does not enforce, the two surviving
+mutants, the bank-full hold covered only by the model, the DRC deck's
+sampled windows and LVS without device extraction.
+
+Release 2.1
+-----------
+
+Release 2.1 is the current release. It mends two faults of the RTL that
+simulation at the ports found in 2.0.1, and lays the block out again from
+that RTL with the flow, floorplan, clock path and limits of 2.0.
+
+- A line reset just after an emulated command no longer lets a forwarded
+  frame leave ahead of the local answer. The hold that keeps forwarded
+  frames back until the answer of a command already decided has started is
+  kept through the reset and its sweep. The pace_window part of the hold
+  still ends at a core, line or fc_clk reset.
+- A core reset no longer ends a register handshake. The register side is
+  reset by reg_rst_n only, an access whose rg_ack is up keeps rg_ack and
+  rg_rdata until the host lowers rg_req and is done once, and one not yet
+  acknowledged completes after the sweep.
+- The bench has a case for each (answer_after_line_reset in the resets
+  run, core_reset_access in the registers run). Both fail on 2.0.1's RTL
+  and pass on 2.1's.
+- The specification and the integration notes were corrected where they
+  were false, in conflict or silent, and the integration notes give the
+  clock, supply and scan figures of the 2.1 layout.
+- The ECO scripts and patches of 1.1 and 1.2 are kept in eco/, outside make
+  and CI, and run at commit c0b6c3c. ``make fold-proof`` takes 2.0's RTL
+  from the history and passed, with its self-test, at d113359.
+
+The GDS that ``make handoff`` writes from dd06a57:
+
+::
+
+   6895b21668a23460d92db89ad5dbe9074cd0a4652a1e34e91fa642c3c7fd9880  beryl_fcx.gds
+
+From a clean checkout of dd06a57, ``make signoff RECORD=1`` gave SIGNOFF
+PASS (28 passed), every layout check and self-test passed, and it exited 0
+in 122 min (run ``release_2_1``): setup +107.1 ps (gfc32, slow corner),
+hold +1.6 ps (shift, fast corner; +10.1 ps in gfc32 and gfc16), core
+insertion 339.5 and 342.7 ps, skew 42.4 ps, drop 1.74% and 1.24%, 61.8 mW,
+59,801 cells, coverage 98.5% and 97.5%, mutants 28 of 30 and 20 of 20.
+
+Open in 2.1: the core clock phase miss (462.8 ps by the timer, 464.9 ps in
+simulation, slow corner, against 470.6 ps), the ck_sel rules C2 and C3
 that integration keeps and the RTL does not enforce, the two surviving
 mutants, the bank-full hold covered only by the model, the DRC deck's
 sampled windows and LVS without device extraction.

@@ -74,6 +74,9 @@ Records
   check before and after, and the sign-off of release 2.0.1.
 - ``worst_paths_2_0_1.rst``: the worst setup and hold path of each mode on
   the 2.0 layout, and what limits each.
+- ``release_2_1.rst``: the two RTL faults of 2.0.1 (the answer's hold
+  across a line reset, the register handshake across a core reset), their
+  bench cases before and after the repair, the new layout and its sign-off.
 
 Outline
 -------

@@ -30,3 +30,4 @@ release_1_2_1,04a9ad1,bench change on the 1.2 layout; routed (GDS) and signed of
 release_2_0,672f277,new full layout; routed (GDS) and sign-off PASS,94.8,0.0,6.9,,0,12012.0,58792
 release_2_0_1,c1d58bd,hand-off SDC by corner on the 2.0 layout; routed (GDS) and sign-off PASS,94.8,0.0,6.9,,0,12012.0,58792
 clock_structures_2_0,641f389,tree stage of four core tree structures on the 2.0 placement (estimated wires; no slack taken),,,,,,,
+release_2_1,dd06a57,new full layout from the 2.1 RTL; routed (GDS) and sign-off PASS,107.1,0.0,1.6,,0,12103.3,59801

@@ -5,19 +5,19 @@ beryl_fcx,bench_port1_tx_words_per_kcycle_flowing,394
 beryl_fcx,bench_port1_tx_words_per_kcycle_port0_stalled,394
 beryl_fcx,bench_rx_words_per_kcycle,788
 beryl_fcx,bench_tx_words_per_kcycle,783
-beryl_fcx,cell_area_um2,12012
+beryl_fcx,cell_area_um2,12103.3
 beryl_fcx,core_area_um2,28261.3
 beryl_fcx,die_area_um2,28261.3
 beryl_fcx,excepted_endpoints,6672
 beryl_fcx,exceptions,22
-beryl_fcx,hold_slack_ns,0.006896
+beryl_fcx,hold_slack_ns,0.001573
 beryl_fcx,max_delays_ns,0.941
 beryl_fcx,period_ns,0.941
-beryl_fcx,power_mw,62.0958
-beryl_fcx,setup_slack_ns,0.094758
-beryl_fcx,synth_cells,46016
+beryl_fcx,power_mw,61.7634
+beryl_fcx,setup_slack_ns,0.107111
+beryl_fcx,synth_cells,45916
 beryl_fcx,timed_endpoints,138282
-beryl_fcx,wire_length_um,383203
+beryl_fcx,wire_length_um,381414
 beryl_fcx_eco1,bench_both_rx_words_per_kcycle,785
 beryl_fcx_eco1,bench_both_tx_words_per_kcycle,785
 beryl_fcx_eco1,bench_port1_tx_words_per_kcycle_flowing,394
