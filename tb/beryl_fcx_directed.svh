@@ -1893,7 +1893,7 @@ task automatic answer_reset_round(realtime offset, realtime width);
   if (answer - eof > board.answer_bound() + 0.001)
     case_error($sformatf("%s: the answer's SOF left at EOF + %0.3f ns, over the bound of %0.3f ns", what, answer - eof,
                          board.answer_bound()));
-  foreach (sent_start[1][i])
+  for (int i = 0; i < sent_start[1].size(); i++)
     if (!sent_local[1][i] && sent_start[1][i] > first.sof_time && sent_start[1][i] < answer)
       case_error($sformatf("%s: a forwarded frame's SOF left at EOF + %0.3f ns, ahead of the answer at EOF + %0.3f ns",
                            what, sent_start[1][i] - eof, answer - eof));
@@ -1907,7 +1907,7 @@ endtask
 // A line reset may drop, cut or pass a frame on its way to a client, and the line receive counters may miss it.
 function automatic void loosen_forwarded(int port);
   client_expect kept[$];
-  foreach (board.expect_client[port][i]) begin
+  for (int i = 0; i < board.expect_client[port].size(); i++) begin
     client_expect cut;
     cut = new;
     cut.sof_code = board.expect_client[port][i].sof_code;
