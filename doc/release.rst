@@ -365,6 +365,12 @@ in 122 min (run ``release_2_1``): setup +107.1 ps (gfc32, slow corner),
 hold +1.6 ps (shift, fast corner; +10.1 ps in gfc32 and gfc16), core
 insertion 339.5 and 342.7 ps, skew 42.4 ps, drop 1.74% and 1.24%, 61.8 mW,
 59,801 cells, coverage 98.5% and 97.5%, mutants 28 of 30 and 20 of 20.
+The release commit is 8e7204f (tag ``v2.1``), which holds these records and
+rewrites two loops of the new bench cases that the simulator warned about.
+On it ``signoff run signoff/beryl_fcx.toml --release`` on the same build
+gave SIGNOFF PASS (30 passed, the lock and the record among them; frozen,
+antenna, levels and faults not applicable) in 90 min. CI passed on 8e7204f
+in 1,437 s.
 
 Open in 2.1: the core clock phase miss (462.8 ps by the timer, 464.9 ps in
 simulation, slow corner, against 470.6 ps), the ck_sel rules C2 and C3

@@ -164,6 +164,25 @@ machine with a bench build and a placement run, which is why it took longer
 than 2.0.1's 98 min. The GDS has the SHA-256
 6895b21668a23460d92db89ad5dbe9074cd0a4652a1e34e91fa642c3c7fd9880.
 
+The release commit 8e7204f holds these records and rewrites two loops of
+the new bench cases as indexed loops, because the simulator's warning
+summary about them ended each run's log and failed the bench verdict of
+``make bench-sim`` in CI (12 of 12 runs failed on 1445e23 with every run
+itself passing, and 12 passed on 8e7204f). In a checkout in the project's
+usual place, ``signoff run signoff/beryl_fcx.toml --release`` on the same
+build gave:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 5410 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS beryl_fcx: 30 passed; not applicable: frozen, antenna, levels, faults
+   EXIT 0 5423 s
+
+CI (``.ci/run``, clean clone, empty HOME) passed on 8e7204f in 1,437 s,
+beside the release run.
+
 What was not run
 ----------------
 
